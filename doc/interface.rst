@@ -1,0 +1,483 @@
+Rathlin-PDEC interface
+======================
+
+The block has four functional ports and a test port. Every functional port
+except the register port is on ``clk_core`` (800 MHz). The register port is
+on ``clk_reg`` (200 MHz), which is asynchronous to ``clk_core``. Valid/ready
+ports transfer a word on every rising clock edge at which both valid and
+ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 5 ns
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``llr_valid``
+     - in
+     - 1
+     - core
+     - LLR beat valid
+   * - ``llr_ready``
+     - out
+     - 1
+     - core
+     - LLR beat accepted
+   * - ``llr_first``
+     - in
+     - 1
+     - core
+     - first beat of a block
+   * - ``llr_last``
+     - in
+     - 1
+     - core
+     - last beat of a block
+   * - ``llr_tag``
+     - in
+     - 8
+     - core
+     - candidate tag, equal on every beat of a block
+   * - ``llr_data``
+     - in
+     - 128
+     - core
+     - 16 LLRs, LLR ``j`` of the beat in bits ``8j+7:8j``
+   * - ``desc_valid``
+     - in
+     - 1
+     - core
+     - descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - core
+     - descriptor accepted
+   * - ``desc_data``
+     - in
+     - 64
+     - core
+     - descriptor, see below
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - register request, four-phase
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - register acknowledge
+   * - ``reg_wr``
+     - in
+     - 1
+     - reg
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - result valid
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - result taken
+   * - ``res_data``
+     - out
+     - 160
+     - core
+     - result, see below
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 bypasses the reset synchronizers, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - core, reg
+     - scan chain inputs (chain 15 on ``clk_reg``)
+   * - ``scan_out``
+     - out
+     - 16
+     - core, reg
+     - scan chain outputs, 0 before the chains are stitched
+
+Descriptors
+-----------
+
+A descriptor announces one candidate. It must be accepted before the first
+beat of the candidate's LLR block. Up to 32 descriptors can wait for their
+blocks. ``desc_ready`` is low while all 32 entries are in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``tag``
+     - pairs the descriptor with the LLR block of the same tag
+   * - 9:8
+     - ``code``
+     - mother code: 0 for N = 128, 1 for 256, 2 for 512; 3 is taken as 512
+   * - 15:10
+     - ``map_idx``
+     - first bit-type map row; N = 512 also uses the next row (modulo 64)
+   * - 21:16
+     - ``size_idx``
+     - DCI size, selects CRC table row 164 + ``size_idx``
+   * - 37:22
+     - ``rnti``
+     - RNTI that masks the last 16 CRC bits
+   * - 53:38
+     - ``deadline``
+     - last time unit in which the candidate may still be decoded
+   * - 63:54
+     -
+     - not used
+
+Two descriptors waiting with the same tag are legal. A block pairs with the
+one that was accepted first.
+
+LLR blocks
+----------
+
+A block is the N/16 beats of one candidate in LLR order, from the beat with
+``llr_first`` to the beat with ``llr_last``. Beat ``b`` holds LLRs ``16b`` to
+``16b+15``. An LLR is a two's complement number, positive when the code bit
+is more likely 0. The value -128 is taken as -127.
+
+The first beat is paired with the oldest waiting descriptor of the same tag.
+The block is discarded, and STATUS bit 0 set, when:
+
+- no descriptor with its tag is waiting when its first beat is taken,
+- a beat with ``llr_first`` arrives before the expected last beat,
+- ``llr_last`` is missing on, or present before, beat N/16 - 1.
+
+A discarded block leaves its descriptor waiting, unless the descriptor was
+the missing one. Beats that arrive outside a block (after a reset, or after a
+discarded block's last beat) are taken and dropped until the next first beat.
+``llr_ready`` is low while all 16 candidate slots are in use at a first beat,
+and while the candidate buffer is busy with decoder reads.
+
+Results
+-------
+
+Every descriptor that is accepted and not lost in a core reset gives exactly
+one result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 139:0
+     - ``payload``
+     - DCI payload bit ``a_k`` in bit ``k``, zero above ``A - 1`` and for every
+       status but DECODED
+   * - 147:140
+     - ``tag``
+     - the descriptor's tag
+   * - 150:148
+     - ``status``
+     - see the next table
+   * - 159:151
+     - ``metric``
+     - path metric, saturated at 511 (see below)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 42 30
+
+   * - Code
+     - Status
+     - Meaning
+     - ``metric``
+   * - 0
+     - DECODED
+     - the full decoder found a path that passes the CRC
+     - that path's metric
+   * - 1
+     - CRC_FAIL
+     - no full-decoder path passes the CRC
+     - full-decoder path 0's metric
+   * - 2
+     - STOPPED
+     - every pre-decoder path failed a distributed-CRC check
+     - pre-decoder path 0's metric
+   * - 3
+     - DROPPED
+     - the scheduler found the deadline too close for a full decode
+     - pre-decoder path 0's metric
+   * - 4
+     - EXPIRED
+     - the descriptor's deadline passed before its block was complete
+     - 0
+
+Results leave in the order in which they are ready. When several are ready in
+one cycle, the full decoder's goes first, then the pre-decoder's, the
+scheduler's and the descriptor queue's.
+
+Register port
+-------------
+
+The host drives ``reg_wr``, ``reg_addr`` and ``reg_wdata`` on ``clk_reg``,
+raises ``reg_req`` and holds all four until ``reg_ack`` rises. It then lowers
+``reg_req``, and the block lowers ``reg_ack``. The next request may start once
+``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high after a
+read. An access takes about two ``clk_reg`` cycles for the crossing each way
+and a few core cycles, and a table write can wait for decoder reads.
+
+Every register lives on ``clk_core``. Addresses not listed read 0 and ignore
+writes, and are acknowledged like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x50444543
+     - block identifier
+   * - 0x004
+     - STATUS
+     - W1C
+     - 0
+     - bit 0: a block was discarded. Bit 1: a descriptor expired. Bit 2:
+       reserved for the deadline flag, reads 0. Bits 31:3 read 0
+   * - 0x008
+     - STOP_THRESHOLD
+     - RW
+     - 0x3FF
+     - bits 9:0, pre-decoder metric threshold, stored and not used
+   * - 0x00C
+     - DEC_TIME
+     - RW
+     - 0x781E0F
+     - full-decode time in time units, bits 7:0 for N = 128, 15:8 for 256,
+       23:16 for 512
+   * - 0x010
+     - TIME
+     - RO
+     - 0
+     - bits 15:0, the current time unit
+   * - 0x014
+     - PRE_METRIC
+     - RO
+     - 0
+     - bits 9:0, the pre-decoder's path 0 metric
+   * - 0x018
+     - RESULTS
+     - RO
+     - 0
+     - bits 15:0, results returned since reset, wrapping
+   * - 0x01C
+     - PERF
+     - RO
+     - 0
+     - bits 15:0, the longest pre-decode since reset, in cycles from the
+       candidate's start to its stop or hand-off to the scheduler. Bits
+       31:16, the longest full decode, from dispatch to the hand-off to the
+       traceback. Both saturate at 65535
+   * - 0x020
+     - MAP_ROW
+     - RW
+     - 0
+     - bits 5:0, bit-type map row for the next map write
+   * - 0x024
+     - CRC_ROW
+     - RW
+     - 0
+     - bits 7:0, CRC table row for the next CRC write
+   * - 0x028
+     - CRC_DATA
+     - RW
+     - 0
+     - a write stores the word in row CRC_ROW of the CRC table; reads return
+       the last value written here
+   * - 0x040 + 4i
+     - MAP_DATA i
+     - RW
+     - 0
+     - i = 0 to 7, bits ``32i+31:32i`` of a map row. A write to MAP_DATA 7
+       stores all eight words in row MAP_ROW of the bit-type map
+
+The register access is acknowledged after a table write has reached its
+SRAM, so a later read of any register sees the write's effect.
+
+Time base
+---------
+
+TIME counts core cycles in units of 16 (20 ns) from the core reset and wraps
+at 2^16 units. A deadline D has passed at time T when bit 15 of
+``(D - T) mod 2^16`` is 1, so deadlines must lie less than 2^15 units
+(0.66 ms) ahead. The scheduler drops a survivor of mother code N when bit 15
+of ``(D - T - DEC_TIME[N]) mod 2^16`` is 1.
+
+Tables
+------
+
+The bit-type map has 64 rows of 256 bits. Bit ``j`` of a map row is 1 when
+``u_j`` is an information bit. A map for N = 512 takes two rows (``u_0`` to
+``u_255``, then ``u_256`` to ``u_511``), and a map for N = 256 or 128 takes
+one row, with the bits above N - 1 at 0. A map holds exactly K ones. Firmware
+loads one map for each DCI size and rate-matching case, since puncturing
+changes the frozen set.
+
+The CRC table has 256 rows of 32 bits. Rows 0 to 163 follow the 164-entry
+interleaver pattern of TS 38.212 section 5.3.1.1 (``v = Pi_max(m)`` for row
+``m``), one shared set for every DCI size. Rows 164 to 227 are the preset rows,
+one for each ``size_idx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Rows
+     - Bits
+     - Content
+   * - 0 to 163
+     - 23:0
+     - ``col(163 - v)``
+   * - 0 to 163
+     - 31:24
+     - ``v``
+   * - 164 + s
+     - 23:0
+     - ``P(K)``, the all-ones preset term of DCI size s
+   * - 164 + s
+     - 31:24
+     - ``K``, payload plus CRC, 36 to 164
+
+``col(d)`` is ``x^d mod g(x)`` for the CRC24C polynomial
+``g(x) = x^24 + x^23 + x^21 + x^20 + x^17 + x^15 + x^13 + x^12 + x^8 + x^4 + x^2 + x + 1``,
+with bit ``j`` the coefficient of ``x^j``. ``P(K)`` is the sum of
+``col(d)`` for ``d = K`` to ``K + 23``. A decoder of a candidate with K uses
+the rows with ``v >= 164 - K`` in row order, one for each information bit in
+``u`` order.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource
+     - Outcome
+   * - candidate SRAMs
+     - one access a cycle; the full decoder first, then the pre-decoder, then
+       ingest. Each decoder has its own capture registers, so a grant to one
+       never changes the other's operands
+   * - bit-type map and CRC table
+     - one access a cycle; the full decoder, then the pre-decoder, then the
+       traceback, then a firmware write. A candidate that reads a table while
+       firmware rewrites it sees each row either old or new, so firmware
+       must load a table only while no candidate that uses it is in flight
+   * - descriptor SRAM
+     - a block's pairing read goes before a new descriptor's write, which
+       goes before the expiry scan. ``desc_ready`` is low in a cycle that
+       the SRAM gives to a pairing read
+   * - register port against decoders
+     - registers are read and written between decoder cycles; a new
+       STOP_THRESHOLD or DEC_TIME is used from the next cycle on
+   * - scheduler drop against dispatch
+     - a survivor is either expired or eligible in a cycle, never both. An
+       expired survivor is dropped (lowest slot first, one a cycle); the
+       full decoder takes the eligible survivor with the lowest metric,
+       the lowest slot on a tie
+   * - STATUS set against clear
+     - an event in the cycle of a write-one-to-clear leaves the bit set
+   * - result sources
+     - the fixed order above
+
+Resets
+------
+
+Each reset input passes a two-stage synchronizer on its own clock. A domain is
+in reset from the second rising edge of its clock after the raw reset falls to
+the second rising edge after it rises. The raw reset must stay low for at
+least four cycles of its clock, with the clock running. No port completes a
+transfer while the logic behind it is in reset: ``llr_ready``, ``desc_ready``
+and ``res_valid`` are low in every cycle of a core reset, and ``reg_ack`` is
+low during a register reset. Beats and descriptors that are taken in the two
+cycles before the core reset takes effect are lost with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Outcome
+   * - core reset alone
+     - every candidate in flight and every waiting descriptor is dropped
+       without a result. Registers return to their reset values. SRAM
+       contents, and so both tables, are kept. After the reset, ingest
+       drops beats until a beat with ``llr_first``. A register access that
+       the core took and acknowledged before the reset is lost if it was a
+       write. An access in flight when the reset starts is taken after the
+       reset, and acknowledged once
+   * - register reset alone
+     - the register port returns to idle with ``reg_ack`` low. The core
+       finishes an access it already took and does not acknowledge it.
+       The host must start again after the reset
+   * - both
+     - as both rows above

@@ -1,0 +1,20 @@
+// Single-port 32x46 SRAM wrapper, read data registered inside the macro.
+module sram_32x46 (
+  input  logic          clk,
+  input  logic          ce,     // access this cycle
+  input  logic          we,     // write when ce
+  input  logic [4:0]  addr,
+  input  logic [45:0] wdata,
+  output logic [45:0] rdata   // valid the cycle after a read
+);
+
+  fakeram_32x46 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,1 @@
+include = "signoff/rathlin_pdec.limits.toml"

@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram7_256x32 macro, with plain writes.
+module fakeram7_256x32 (
+  input  logic [7:0]  addr_in,
+  input  logic          we_in,
+  input  logic [31:0] wd_in,
+  input  logic          clk,
+  input  logic          ce_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [256];
+
+  // read data is unknown after a cycle without access, as on the macro
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
