@@ -163,14 +163,17 @@ Ends of a decode
 ~~~~~~~~~~~~~~~~
 
 - Pre-decoder: after a parity bit, when every active path has failed, the
-  candidate stops with STOPPED. Otherwise it survives at the end, with path
-  0's metric.
+  candidate stops with STOPPED. Otherwise it survives at the end, with the
+  metric of path 0. Note that path 0 holds the best metric right after each
+  decision, and that rate-0 nodes after the last decision can change the
+  order, so the metric reported is that of the path in slot 0, not the
+  smallest.
 - Full decoder: at the end, the result is the active path with ``S = 0`` that
   has the lowest (metric, path). Its information bits, in ``u`` order, are
   ``c'_i``, and ``c_k = c'_i`` with ``k = v_i - (164 - K)``. The payload is
   ``a_k = c_k`` for ``k < A = K - 24``, status DECODED. With no such path the
-  status is CRC_FAIL and the payload 0. The full decoder may stop early once
-  every active path has failed, with the same result.
+  status is CRC_FAIL and the payload 0. The full decoder always decodes to
+  the last leaf, so the metric of a CRC_FAIL result is that of path 0 there.
 
 Test cases
 ~~~~~~~~~~
@@ -181,7 +184,8 @@ interleaver, the frozen set, polar encoding, sub-block interleaving, the
 circular buffer with repetition, puncturing or shortening (TS 38.212 sections
 5.3.1 and 5.4.1), BPSK with white Gaussian noise, and then the receiver's
 de-rate-matching: repeated LLRs are summed, punctured ones are 0, shortened
-ones +127, and all are scaled and rounded to 8 bits.
+ones +127, and all are scaled by 2 quantizer steps per unit of channel LLR (with Es/N0
+taken per code bit) and rounded to 8 bits.
 
 The frozen set is chosen by the polarization weight of each ``u_j`` with
 ``beta = 2^(1/4)`` (a standard's reliability sequence is not needed, since the

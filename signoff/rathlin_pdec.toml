@@ -1,0 +1,60 @@
+include = "signoff/rathlin_pdec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rathlin_pdec/1_synth.v"
+def = "build/rathlin_pdec/6_final.def"
+gds = "build/rathlin_pdec/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rathlin_pdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rathlin_pdec_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized in two stages on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_req_q", "u_regs.core_ack_q"]
+reason = "four-phase register handshake, request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_wr_q", "u_reg_port.core_addr_q", "u_reg_port.core_wdata_q", "u_regs.core_rdata_q"]
+reason = "held while the request or acknowledge is in flight"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[power]
+workload = "test=workload"
