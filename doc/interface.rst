@@ -207,8 +207,13 @@ The block is discarded, and STATUS bit 0 set, when:
 A discarded block leaves its descriptor waiting, unless the descriptor was
 the missing one. Beats that arrive outside a block (after a reset, or after a
 discarded block's last beat) are taken and dropped until the next first beat.
-``llr_ready`` is low while all 16 candidate slots are in use at a first beat,
-and while the candidate buffer is busy with decoder reads.
+``llr_ready`` falls when all 16 candidate slots are in use at a first beat,
+and when the candidate buffer is busy with decoder reads. It is a register
+output, so ingest can take one more beat after such a cycle and holds it in a
+two-beat buffer. A block is paired at its first beat and its descriptor is
+taken from the queue after its last beat. A descriptor whose deadline passes
+while its block is still arriving gives EXPIRED, and the rest of the block is
+dropped without setting STATUS bit 0.
 
 Results
 -------
@@ -474,7 +479,10 @@ cycles before the core reset takes effect are lost with it.
        drops beats until a beat with ``llr_first``. A register access that
        the core took and acknowledged before the reset is lost if it was a
        write. An access in flight when the reset starts is taken after the
-       reset, and acknowledged once
+       reset, and acknowledged once. Note that the acknowledge of an
+       access that the core completed before the reset took effect is
+       already in the ``clk_reg`` synchronizer and can reach the host in
+       the first ``clk_reg`` cycles of the core reset
    * - register reset alone
      - the register port returns to idle with ``reg_ack`` low. The core
        finishes an access it already took and does not acknowledge it.

@@ -1,0 +1,269 @@
+// Waiting descriptors: oldest-first tag match, pairing reads and the expiry scan.
+module desc_queue
+  import pdec_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // DESCRIPTOR PORT
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  logic [63:0] desc_data,
+  input  logic [15:0] now,
+
+  // PAIRING
+  input  logic        lookup_valid,
+  input  logic [7:0]  lookup_tag,
+  output logic        lookup_hit,
+  output logic [4:0]  lookup_index,
+  input  logic        take_req,
+  input  logic [4:0]  take_index,
+  output logic        take_ack,
+  output desc_t       take_desc,
+
+  // EXPIRY
+  output logic        exp_valid,
+  input  logic        exp_ready,
+  output result_t     exp_result,
+  output logic        ev_expired
+);
+
+  // ENTRIES
+  logic [31:0] used;
+  logic [7:0]  tag [32];
+  logic        older [32][32];          // [i][j] for i < j: entry i arrived first
+
+  function automatic logic arrived_first(int i, int j);
+    if (i < j)
+      return older[i][j];
+    return ~older[j][i];
+  endfunction
+
+  // TAG MATCH
+  logic [31:0] match;
+  logic [31:0] oldest;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      match[i] = used[i] & (tag[i] == lookup_tag);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < 32; j++)
+        if (j != i)
+          beaten = beaten | (match[j] & arrived_first(j, i));
+      oldest[i] = match[i] & ~beaten;
+    end
+  end
+
+  always_comb begin
+    lookup_index = '0;
+    for (int i = 0; i < 32; i++)
+      if (oldest[i])
+        lookup_index = lookup_index | 5'(i);
+  end
+
+  assign lookup_hit = lookup_valid & (|match);
+
+  // PAIRING READS
+  // The first lookup of a block also reads its descriptor without taking it,
+  // and the word is on take_desc two cycles later with take_ack low. Ingest
+  // needs the code early but must leave the descriptor waiting if the block
+  // is discarded. Both reads are granted a cycle ahead, so that desc_ready
+  // can be low in the cycle the SRAM spends on them.
+  logic       take_busy;
+  logic       take_start;
+  logic       peek_start;
+  logic       peek_done;
+  logic       pair_read;
+  logic       pair_take;
+  logic       pair_live;                // taken entry still waiting
+  logic       ack_live;
+  logic       take_free;
+  logic [4:0] pair_index;
+  logic [4:0] ack_index;
+
+  assign take_busy  = (pair_read & pair_take) | take_ack;
+  assign take_start = take_req & ~take_busy;
+  assign peek_start = lookup_hit & ~peek_done & ~take_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_read <= 1'b0;
+      pair_take <= 1'b0;
+      take_ack  <= 1'b0;
+      peek_done <= 1'b0;
+    end else begin
+      pair_read <= take_start | peek_start;
+      pair_take <= take_start;
+      take_ack  <= pair_read & pair_take;
+      if (!lookup_valid)
+        peek_done <= 1'b0;
+      else if (peek_start)
+        peek_done <= 1'b1;
+    end
+  end
+
+  // A take can reach an entry that expired in the cycle before it. Such a
+  // take frees nothing, because the entry may already hold a new descriptor.
+  always_ff @(posedge clk) begin
+    if (take_start)
+      pair_index <= take_index;
+    else if (peek_start)
+      pair_index <= lookup_index;
+    pair_live <= used[take_index];
+    ack_index <= pair_index;
+    ack_live  <= pair_live;
+  end
+
+  assign take_free = take_ack & ack_live;
+
+  // FREE ENTRY
+  logic       accept;
+  logic [4:0] free_index;
+
+  assign accept = desc_valid & desc_ready;
+
+  always_comb begin
+    free_index = '0;
+    for (int i = 31; i >= 0; i--)
+      if (!used[i])
+        free_index = 5'(i);
+  end
+
+  // EXPIRY SCAN
+  logic [4:0]  scan_ptr;
+  logic        scan_issue;
+  logic        scan_read;
+  logic        scan_check;
+  logic [4:0]  scan_index;
+  logic [15:0] scan_deadline;
+  logic        scan_protected;
+  logic        scan_passed;
+  logic        expire;
+  logic [15:0] scan_margin;
+
+  assign scan_issue = used[scan_ptr] & ~pair_read & ~accept & ~scan_read & ~scan_check & ~exp_valid;
+
+  assign scan_margin    = scan_deadline - now;
+  assign scan_passed    = scan_margin[15];
+  assign scan_protected = take_req & (take_index == scan_index);
+  assign expire         = scan_check & scan_passed & ~scan_protected;
+
+  // SRAM
+  logic        sram_ce;
+  logic [4:0]  sram_addr;
+  logic [45:0] sram_rdata;
+
+  assign sram_ce = pair_read | accept | scan_issue;
+
+  always_comb begin
+    if (pair_read)
+      sram_addr = pair_index;
+    else if (accept)
+      sram_addr = free_index;
+    else
+      sram_addr = scan_ptr;
+  end
+
+  sram_32x46 u_sram_desc (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (accept),
+    .addr  (sram_addr),
+    .wdata (desc_data[53:8]),
+    .rdata (sram_rdata)
+  );
+
+  assign take_desc = sram_rdata;
+
+  // ENTRY UPDATE
+  logic [31:0] freed;
+  logic [31:0] used_next;
+
+  always_comb begin
+    freed = '0;
+    if (take_free)
+      freed[ack_index] = 1'b1;
+    if (expire)
+      freed[scan_index] = 1'b1;
+    used_next = used & ~freed;
+    if (accept)
+      used_next[free_index] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used       <= '0;
+      desc_ready <= 1'b0;
+    end else begin
+      used       <= used_next;
+      desc_ready <= ~(&used_next) & ~(take_start | peek_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      tag[free_index] <= desc_data[7:0];
+      for (int i = 0; i < 32; i++) begin
+        for (int j = i + 1; j < 32; j++) begin
+          if (j == int'(free_index))
+            older[i][j] <= 1'b1;
+          else if (i == int'(free_index))
+            older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SCAN PIPELINE
+  // One entry is in the pipeline at a time. A stage is cancelled when a take
+  // frees its entry, because the entry can be written again before its old
+  // deadline would be checked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_ptr   <= '0;
+      scan_read  <= 1'b0;
+      scan_check <= 1'b0;
+    end else begin
+      if (scan_issue || !used[scan_ptr])
+        scan_ptr <= scan_ptr + 5'd1;
+      scan_read  <= scan_issue & ~(take_free & (ack_index == scan_ptr));
+      scan_check <= scan_read & ~(take_free & (ack_index == scan_index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_issue)
+      scan_index <= scan_ptr;
+    if (scan_read)
+      scan_deadline <= sram_rdata[45:30];
+  end
+
+  // EXPIRED RESULT
+  logic [7:0] exp_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_valid  <= 1'b0;
+      ev_expired <= 1'b0;
+    end else begin
+      if (expire)
+        exp_valid <= 1'b1;
+      else if (exp_ready)
+        exp_valid <= 1'b0;
+      ev_expired <= expire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expire)
+      exp_tag <= tag[scan_index];
+  end
+
+  assign exp_result = '{metric: '0, status: ST_EXPIRED, tag: exp_tag, payload: '0};
+
+endmodule
