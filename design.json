@@ -15,6 +15,11 @@
     "rtl/ingest.sv",
     "rtl/cand_buf.sv",
     "rtl/tables.sv",
+    "rtl/pre_pe.sv",
+    "rtl/pre_node_type.sv",
+    "rtl/pre_penalty.sv",
+    "rtl/pre_psum.sv",
+    "rtl/pre_crc_fetch.sv",
     "rtl/predecoder.sv",
     "rtl/sched.sv",
     "rtl/traceback.sv",
