@@ -41,12 +41,12 @@ reason = "outside pins, each synchronized in two stages on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.core_req_q", "u_regs.core_ack_q"]
+from = ["u_reg_port.core_req", "u_regs.xreg_ack"]
 reason = "four-phase register handshake, request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.core_wr_q", "u_reg_port.core_addr_q", "u_reg_port.core_wdata_q", "u_regs.core_rdata_q"]
+from = ["u_reg_port.core_wr", "u_reg_port.core_addr", "u_reg_port.core_wdata", "u_regs.xreg_rdata"]
 reason = "held while the request or acknowledge is in flight"
 
 # SCAN
@@ -58,3 +58,12 @@ reason = "scan chains are stitched after the first global placement"
 
 [power]
 workload = "test=workload"
+
+# PORT DRIVERS AND THE PORTS THE SPECIFICATION LEAVES OPEN
+# Scan ports and shift-mode budgets are the project's own: 5% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 5]
+output_pct = [0, 5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

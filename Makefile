@@ -1,0 +1,137 @@
+DESIGN := rathlin_pdec
+DEC_PES := 8
+
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+STAMPS := $(RESULTS)/stamps
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeram_32x46
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+# LAYOUT STAGES
+FLOW_DIR := flow
+STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl global_place.tcl detail_place.tcl)
+FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard $(FLOW_DIR)/*.tcl)))
+CORE_UTILIZATION := 48
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) \
+  SYNTH_NETLIST_FILES=$(RESULTS)/1_synth.v CORE_UTILIZATION=$(CORE_UTILIZATION)
+
+# A stage runs only when the hash of its inputs and settings differs from the
+# one stored by its last good run. Dates play no part, so a fresh checkout, a
+# touched file or a copied build folder decide nothing by themselves.
+# $(1) stage name, $(2) input files, $(3) settings, $(4) outputs, $(5) commands
+define stage
+	@mkdir -p $(LOGS) $(STAMPS)
+	@key=$$( { printf '%s\n' $(3); sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ] && ls $(4) > /dev/null 2>&1; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(STAMPS)/$(1) $(4); \
+	  ( set -e; $(5) ); status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "$(1): failed, see $(LOGS)"; exit $$status; fi; \
+	  echo $$key > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all synth floorplan pdn gplace dplace place equiv early bench checks check-floorplan ci clean
+
+all: place equiv
+
+synth:
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,'$(DEC_PES) $(SYNTH_SETTINGS) $(SYNTH_VERSION)',\
+	  $(RESULTS)/1_synth.v,\
+	  $(run_synth); python3 tools/unit_cells.py $(RESULTS) > $(RESULTS)/synth_units.txt; cat $(RESULTS)/synth_units.txt)
+
+floorplan: synth
+	$(call stage,floorplan,$(RESULTS)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(CORE_UTILIZATION) $(PNR_VERSION)',$(RESULTS)/2_floorplan.odb,\
+	  $(call run_layout,$(FLOW_DIR)/floorplan.tcl,2_floorplan))
+
+pdn: floorplan
+	$(call stage,pdn,$(RESULTS)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(RESULTS)/3_pdn.odb,\
+	  $(call run_layout,$(FLOW_DIR)/pdn.tcl,3_pdn))
+
+gplace: pdn
+	$(call stage,gplace,$(RESULTS)/3_pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(RESULTS)/4_gplace.odb $(RESULTS)/4_gplace.def,\
+	  $(call run_layout,$(FLOW_DIR)/global_place.tcl,4_gplace); \
+	  [ -f $(RESULTS)/4_gplace.def ] || $(call run_write_def,$(RESULTS)/4_gplace.odb,$(RESULTS)/4_gplace.def))
+
+dplace: gplace
+	$(call stage,dplace,$(RESULTS)/4_gplace.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(RESULTS)/5_dplace.odb $(RESULTS)/5_dplace.def,\
+	  $(call run_layout,$(FLOW_DIR)/detail_place.tcl,5_dplace); \
+	  [ -f $(RESULTS)/5_dplace.def ] || $(call run_write_def,$(RESULTS)/5_dplace.odb,$(RESULTS)/5_dplace.def))
+
+place: dplace
+
+# CHECKS
+# Both modes' constraints against the globally placed layout: no unconstrained
+# endpoint, no query that matches nothing, macros legal, every supply pin tied.
+checks: gplace
+	$(call stage,checks,$(RESULTS)/4_gplace.odb tools/check_stage.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(LOGS)/check_func.log $(LOGS)/check_shift.log,\
+	  $(call run_check,$(RESULTS)/4_gplace.odb,$(FUNC_SDC),check_func); \
+	  $(call run_check,$(RESULTS)/4_gplace.odb,$(SHIFT_SDC),check_shift))
+
+# EQUIVALENCE
+EQUIV_DIR := $(RESULTS)/equiv
+
+equiv: dplace
+	$(call stage,equiv,$(RESULTS)/5_dplace.odb $(RTL_FILES) tools/tools.mk tools/drop_port.py,\
+	  '$(DEC_PES) $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)',$(EQUIV_DIR)/report.json,\
+	  rm -rf $(EQUIV_DIR); mkdir -p $(EQUIV_DIR)/in/lib; \
+	  cp $(EQUIV_LIBS) $(EQUIV_DIR)/in/lib/; cp -r $(RESULTS)/synth_stages $(EQUIV_DIR)/in/stages; \
+	  $(call run_equiv_netlist,$(RESULTS)/5_dplace.odb,$(EQUIV_DIR)/in/placed.v); \
+	  python3 tools/drop_port.py scan_out $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v; \
+	  $(call run_equiv_ref,$(EQUIV_DIR)/in/ref.v); \
+	  $(call write_equiv_job,$(EQUIV_DIR)); \
+	  $(call run_equiv,$$(realpath $(EQUIV_DIR))))
+
+# SIGN-OFF
+early: gplace
+	$(run_signoff) --early $(RESULTS)/4_gplace.def
+
+bench:
+	$(run_signoff) --only lock,design,bench
+
+# CI
+# Every step runs, so that one failure does not hide another, and the closing
+# line counts them. The early sign-off runs beside the equivalence check, since
+# both take minutes and share nothing but the finished placement.
+check-floorplan: dplace
+	$(call run_floorplan_check,$(or $(firstword $(wildcard scripts/check_floorplan.*)),scripts/check_floorplan.tcl))
+
+ci:
+	@mkdir -p $(LOGS); passed=0; failed=0; \
+	tally() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else echo "ci: $$2 failed"; failed=$$((failed + 1)); fi; }; \
+	$(MAKE) --no-print-directory bench; tally $$? bench; \
+	$(MAKE) --no-print-directory place; placed=$$?; tally $$placed place; \
+	if [ $$placed -eq 0 ]; then \
+	  $(MAKE) --no-print-directory checks; tally $$? checks; \
+	  $(MAKE) --no-print-directory early > $(LOGS)/ci_early.log 2>&1 & early=$$!; \
+	  $(MAKE) --no-print-directory equiv; tally $$? equiv; \
+	  wait $$early; status=$$?; cat $(LOGS)/ci_early.log; tally $$status early; \
+	  $(MAKE) --no-print-directory check-floorplan; tally $$? check-floorplan; \
+	else \
+	  echo "ci: checks, equiv, early and check-floorplan need the placement"; failed=$$((failed + 4)); \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(RESULTS)
