@@ -298,10 +298,10 @@ module regs (
         read_value = map_data[i];
   end
 
+  // no reset: an acknowledge already crossing when a core reset starts must
+  // still carry the data it was raised with
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      xreg_rdata <= '0;
-    else if (access && !xreg_wr)
+    if (access && !xreg_wr)
       xreg_rdata <= read_value;
   end
 

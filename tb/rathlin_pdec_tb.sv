@@ -1,0 +1,1686 @@
+`include "pdec_tb_pkg.sv"
+
+module rathlin_pdec_tb;
+  import pdec_tb_pkg::*;
+
+  // CLOCKS
+  real  core_period = 1.25;
+  real  reg_period  = 5.0;
+  logic clk_core    = 1'b0;
+  logic clk_reg     = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.25;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // clk_reg starts off the core edges so that the crossing sees more than one phase
+  initial begin
+    #(1.1);
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // DESIGN
+  logic         rst_core_n = 1'b0;
+  logic         rst_reg_n  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic [15:0]  scan_in    = '0;
+  logic [15:0]  scan_out;
+  logic         llr_valid  = 1'b0;
+  logic         llr_ready;
+  logic         llr_first  = 1'b0;
+  logic         llr_last   = 1'b0;
+  logic [7:0]   llr_tag    = '0;
+  logic [127:0] llr_data   = '0;
+  logic         desc_valid = 1'b0;
+  logic         desc_ready;
+  logic [63:0]  desc_data  = '0;
+  logic         reg_req    = 1'b0;
+  logic         reg_ack;
+  logic         reg_wr     = 1'b0;
+  logic [15:0]  reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  logic [31:0]  reg_rdata;
+  logic         res_valid;
+  logic         res_ready  = 1'b0;
+  logic [159:0] res_data;
+
+  rathlin_pdec dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .llr_valid  (llr_valid),
+    .llr_ready  (llr_ready),
+    .llr_first  (llr_first),
+    .llr_last   (llr_last),
+    .llr_tag    (llr_tag),
+    .llr_data   (llr_data),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_wr     (reg_wr),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data)
+  );
+
+  // ERRORS
+  int    errors = 0;
+  string test_name = "basic";
+  bit    verbose = 1'b0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %t [%s] %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic void info(string text);
+    $display("INFO  %t [%s] %s", $realtime, test_name, text);
+  endfunction
+
+  // CASES AND TABLES
+  string        case_dir = "tests/cases";
+  logic [127:0] file_lines [FILE_LINES];
+  logic [255:0] map_table [64];
+  logic [31:0]  crc_table [256];
+  case_t        cases [$];
+  logic [127:0] beat_store [2 * MAX_CASES * 32];
+  int           beat_count = 0;
+
+  task automatic load_group(string group);
+    string path;
+    int    count;
+    int    first;
+
+    path = {case_dir, "/", group, ".hex"};
+    foreach (file_lines[i])
+      file_lines[i] = '0;
+    $readmemh(path, file_lines);
+    count = int'(file_lines[0][15:0]);
+    if (count == 0 || count > MAX_CASES) begin
+      fail($sformatf("%s holds %0d cases", path, count));
+      return;
+    end
+
+    first = cases.size();
+    for (int i = 0; i < count; i++) begin
+      case_t        entry;
+      int           line;
+      logic [127:0] header;
+
+      line   = 1 + CASE_LINES * i;
+      header = file_lines[line + 1];
+      entry.desc        = file_lines[line][63:0];
+      entry.status      = int'(header[15:0]);
+      entry.metric      = header[24:16];
+      entry.pre_metric  = header[41:32];
+      entry.n           = int'(header[63:48]);
+      entry.k           = int'(header[79:64]);
+      entry.e           = int'(header[95:80]);
+      entry.rate_match  = int'(header[111:96]);
+      entry.transmitted = header[112];
+      entry.payload     = {file_lines[line + 3][11:0], file_lines[line + 2]};
+      entry.beat_base   = beat_count;
+      entry.group       = group;
+      entry.number      = i;
+
+      if (!(entry.n inside {128, 256, 512}) || code_to_n(entry.desc[9:8]) != entry.n)
+        fail($sformatf("%s case %0d: N %0d against code %0d", group, i, entry.n, entry.desc[9:8]));
+      if (entry.status > ST_STOPPED)
+        fail($sformatf("%s case %0d: expected status %0d", group, i, entry.status));
+      if (entry.k < 36 || entry.k > 164)
+        fail($sformatf("%s case %0d: K %0d", group, i, entry.k));
+      if (header[31:25] != 0)
+        fail($sformatf("%s case %0d: metric field 0x%0h is wider than 9 bits", group, i, header[31:16]));
+
+      for (int b = 0; b < entry.n / 16; b++)
+        beat_store[beat_count + b] = file_lines[line + 4 + b];
+      beat_count += entry.n / 16;
+      cases.push_back(entry);
+    end
+    info($sformatf("loaded %0d cases from %s (cases %0d to %0d)", count, path, first, cases.size() - 1));
+  endtask
+
+  task automatic load_tables_from_files();
+    $readmemh({case_dir, "/map_table.hex"}, map_table);
+    $readmemh({case_dir, "/crc_table.hex"}, crc_table);
+  endtask
+
+  // CORE DOMAIN STATE
+  bit      core_in_reset   = 1'b0;     // as the interface defines it, updated on clk_core
+  bit      core_reset_seen = 1'b0;     // outputs are judged from here on
+  int      core_fall_edges = 0;
+  int      core_rise_edges = 0;
+  realtime core_reset_since = 0.0;
+  longint  core_cycle      = 0;
+  longint  core_live_cycles = 0;       // cycles since the core domain left reset
+  int      core_resets     = 0;
+
+  bit      reg_in_reset    = 1'b0;
+  bit      reg_reset_seen  = 1'b0;
+  int      reg_fall_edges  = 0;
+  int      reg_rise_edges  = 0;
+  int      reg_resets      = 0;
+
+  function automatic logic [15:0] now_units();
+    return 16'(core_live_cycles / 16);
+  endfunction
+
+  function automatic bit passed(logic [15:0] deadline, logic [15:0] now_time);
+    logic [15:0] difference;
+    difference = deadline - now_time;
+    return difference[15];
+  endfunction
+
+  // DESCRIPTOR MODEL
+  record_t    records [int];
+  int         open_serials [$];
+  bit         desc_accepted [int];
+  int         serial_counter = 0;
+  int         tag_busy [256];
+
+  // INGEST AS SEEN AT THE PORTS
+  bit         block_open   = 1'b0;
+  int         block_serial = -1;
+  int         block_beats  = 0;
+  int         block_need   = 0;
+  int         discards     = 0;
+  int         stray_beats  = 0;
+
+  // RESULTS
+  int         results_total        = 0;
+  int         results_since_reset  = 0;
+  int         status_counts [5];
+  int         decoded_transmitted  = 0;
+  longint     last_result_cycle    = -1;
+  longint     result_cycles [$];
+
+  function automatic int oldest_waiting(logic [7:0] tag);
+    foreach (open_serials[i]) begin
+      record_t entry;
+      entry = records[open_serials[i]];
+      if (entry.tag == tag && entry.state == DESC_WAITING)
+        return entry.serial;
+    end
+    return -1;
+  endfunction
+
+  function automatic void close_record(int serial, int state);
+    records[serial].state = state;
+    foreach (open_serials[i])
+      if (open_serials[i] == serial) begin
+        open_serials.delete(i);
+        break;
+      end
+    tag_busy[records[serial].tag]--;
+  endfunction
+
+  function automatic void discard_block(string why);
+    discards++;
+    if (verbose)
+      info($sformatf("block discarded: %s", why));
+    if (block_serial >= 0 && records[block_serial].state == DESC_SERVED)
+      records[block_serial].state = DESC_WAITING;
+    block_open   = 1'b0;
+    block_serial = -1;
+  endfunction
+
+  function automatic void model_beat(logic first, logic last, logic [7:0] tag);
+    if (first) begin
+      if (block_open)
+        discard_block("a first beat came before the last beat");
+      block_serial = oldest_waiting(tag);
+      if (block_serial < 0) begin
+        discard_block($sformatf("no descriptor waits for tag %0d", tag));
+        return;
+      end
+      // a paired descriptor is marked served only once its block is complete
+      block_open  = 1'b1;
+      block_beats = 0;
+      block_need  = records[block_serial].n / 16;
+      records[block_serial].state = DESC_SERVED;
+    end else if (!block_open) begin
+      stray_beats++;
+      return;
+    end
+
+    block_beats++;
+    if (last && block_beats < block_need)
+      discard_block("llr_last came early");
+    else if (block_beats == block_need && !last)
+      discard_block("llr_last was missing");
+    else if (block_beats == block_need) begin
+      block_open   = 1'b0;
+      block_serial = -1;
+    end
+  endfunction
+
+  function automatic bit block_pending(int serial);
+    return block_open && block_serial == serial;
+  endfunction
+
+  function automatic void accept_descriptor(desc_item_t item);
+    record_t entry;
+    entry.serial       = item.serial;
+    entry.case_index   = item.case_index;
+    entry.tag          = item.data[7:0];
+    entry.n            = code_to_n(item.data[9:8]);
+    entry.deadline     = item.data[53:38];
+    entry.allow        = item.allow;
+    entry.state        = DESC_WAITING;
+    entry.accept_cycle = core_cycle;
+    records[item.serial] = entry;
+    open_serials.push_back(item.serial);
+    desc_accepted[item.serial] = 1'b1;
+  endfunction
+
+  function automatic void core_reset_entry();
+    int lost;
+    lost = open_serials.size();
+    while (open_serials.size() > 0)
+      close_record(open_serials[0], DESC_LOST);
+    block_open          = 1'b0;
+    block_serial        = -1;
+    results_since_reset = 0;
+    last_result_cycle   = -1;
+    core_resets++;
+    if (core_resets > 1 && lost > 0)
+      info($sformatf("core reset in effect, %0d descriptors lost", lost));
+  endfunction
+
+  // RESULT CHECK
+  function automatic string result_text(logic [159:0] result);
+    return $sformatf("tag %0d %s metric %0d payload 0x%0h", result[147:140],
+                     status_name(int'(result[150:148])), result[159:151], result[139:0]);
+  endfunction
+
+  function automatic string match_result(record_t entry, logic [159:0] result);
+    int           status;
+    logic [8:0]   metric;
+    logic [139:0] payload;
+    logic [15:0]  latest;
+    case_t        expected;
+
+    status  = int'(result[150:148]);
+    metric  = result[159:151];
+    payload = result[139:0];
+    latest  = now_units() + 16'd1;
+
+    if (status == ST_EXPIRED) begin
+      if (!(entry.allow & ALLOW_EXPIRED))
+        return "the descriptor was not expected to expire";
+      if (!passed(entry.deadline, latest))
+        return $sformatf("EXPIRED at time %0d before deadline %0d passed", now_units(), entry.deadline);
+      if (metric != 0 || payload != 0)
+        return "EXPIRED with a metric or payload";
+      return "";
+    end
+
+    if (entry.state != DESC_SERVED || block_pending(entry.serial))
+      return $sformatf("%s for a descriptor whose block was never complete", status_name(status));
+    expected = cases[entry.case_index];
+
+    if (status == ST_DROPPED) begin
+      logic [8:0] saturated;
+      if (!(entry.allow & ALLOW_DROPPED))
+        return "the candidate was not expected to be dropped";
+      saturated = expected.pre_metric > 511 ? 9'd511 : expected.pre_metric[8:0];
+      if (metric != saturated)
+        return $sformatf("DROPPED metric %0d, pre-decoder metric is %0d", metric, expected.pre_metric);
+      if (payload != 0)
+        return "DROPPED with a payload";
+      return "";
+    end
+
+    if (!(entry.allow & ALLOW_CASE))
+      return $sformatf("%s where the candidate should have been dropped", status_name(status));
+    if (status != expected.status)
+      return $sformatf("status %s, expected %s", status_name(status), status_name(expected.status));
+    if (metric != expected.metric)
+      return $sformatf("metric %0d, expected %0d", metric, expected.metric);
+    if (status == ST_DECODED && payload != expected.payload)
+      return $sformatf("payload 0x%0h, expected 0x%0h", payload, expected.payload);
+    if (status != ST_DECODED && payload != 0)
+      return $sformatf("payload 0x%0h with status %s", payload, status_name(status));
+    return "";
+  endfunction
+
+  function automatic void take_result(logic [159:0] result);
+    logic [7:0] tag;
+    int         chosen;
+    string      first_reason;
+    int         status;
+
+    tag          = result[147:140];
+    status       = int'(result[150:148]);
+    chosen       = -1;
+    first_reason = "";
+
+    if (verbose)
+      info($sformatf("result %s", result_text(result)));
+
+    if (status > ST_EXPIRED) begin
+      fail($sformatf("result with undefined status: %s", result_text(result)));
+      return;
+    end
+
+    foreach (open_serials[i]) begin
+      record_t entry;
+      string   reason;
+      entry = records[open_serials[i]];
+      if (entry.tag != tag)
+        continue;
+      reason = match_result(entry, result);
+      if (reason == "") begin
+        chosen = entry.serial;
+        break;
+      end
+      if (first_reason == "")
+        first_reason = $sformatf("descriptor %0d (%s case %0d): %s", entry.serial,
+                                 entry.case_index >= 0 ? cases[entry.case_index].group : "none",
+                                 entry.case_index >= 0 ? cases[entry.case_index].number : -1, reason);
+    end
+
+    results_total++;
+    results_since_reset++;
+    status_counts[status]++;
+    if (last_result_cycle >= 0)
+      result_cycles.push_back(core_cycle - last_result_cycle);
+    last_result_cycle = core_cycle;
+
+    if (chosen < 0) begin
+      if (first_reason == "")
+        fail($sformatf("result for a tag that no open descriptor has: %s", result_text(result)));
+      else begin
+        fail($sformatf("wrong result %s, %s", result_text(result), first_reason));
+        // close the one descriptor with this tag so that one wrong result gives one error
+        if (tag_busy[tag] == 1)
+          foreach (open_serials[i])
+            if (records[open_serials[i]].tag == tag) begin
+              close_record(open_serials[i], DESC_DONE);
+              break;
+            end
+      end
+      return;
+    end
+
+    if (status == ST_DECODED && cases[records[chosen].case_index].transmitted)
+      decoded_transmitted++;
+    close_record(chosen, DESC_DONE);
+  endfunction
+
+  // DRIVERS
+  desc_item_t desc_queue [$];
+  beat_item_t beat_queue [$];
+  int         llr_gap_percent  = 0;
+  int         llr_gap_max      = 1;
+  int         desc_gap_percent = 0;
+  int         desc_gap_max     = 1;
+  int         res_ready_percent = 100;
+  bit         res_hold_low     = 1'b0;
+  int         llr_gap          = 0;
+  int         desc_gap         = 0;
+  int         beats_taken      = 0;
+  int         descs_taken      = 0;
+
+  function automatic int draw_gap(int percent, int longest);
+    if (percent > 0 && int'($urandom % 100) < percent)
+      return 1 + int'($urandom % longest);
+    return 0;
+  endfunction
+
+  function automatic bit beat_may_go(beat_item_t item);
+    return !item.first || item.after_serial < 0 || desc_accepted.exists(item.after_serial);
+  endfunction
+
+  // CORE PORTS
+  always @(posedge clk_core) begin
+    bit beat_taken;
+    bit desc_taken;
+
+    core_cycle++;
+    core_live_cycles++;
+    beat_taken = 1'b0;
+    desc_taken = 1'b0;
+
+    // outputs after the reset has acted
+    if (core_reset_seen) begin
+      if ($isunknown({llr_ready, desc_ready, res_valid}))
+        fail($sformatf("unknown control output: llr_ready %b desc_ready %b res_valid %b",
+                       llr_ready, desc_ready, res_valid));
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail("unknown bits in res_data while res_valid is high");
+    end
+
+    // beats go before descriptors, so no block pairs with a descriptor taken at the same edge
+    if (llr_valid && llr_ready === 1'b1) begin
+      beat_taken = 1'b1;
+      beats_taken++;
+      model_beat(llr_first, llr_last, llr_tag);
+      void'(beat_queue.pop_front());
+      llr_gap = draw_gap(llr_gap_percent, llr_gap_max);
+    end
+
+    if (desc_valid && desc_ready === 1'b1) begin
+      desc_item_t item;
+      desc_taken = 1'b1;
+      descs_taken++;
+      item      = desc_queue.pop_front();
+      item.data = desc_data;
+      accept_descriptor(item);
+      desc_gap = draw_gap(desc_gap_percent, desc_gap_max);
+    end
+
+    if (core_reset_seen && res_ready && res_valid === 1'b1)
+      take_result(res_data);
+
+    // domain state
+    if (!rst_core_n) begin
+      core_rise_edges = 0;
+      if (core_fall_edges < 2) begin
+        core_fall_edges++;
+        if (core_fall_edges == 2) begin
+          core_in_reset   <= 1'b1;
+          core_reset_seen  = 1'b1;
+          core_reset_since = $realtime;
+          core_reset_entry();
+        end
+      end
+    end else begin
+      core_fall_edges = 0;
+      if (core_in_reset) begin
+        core_rise_edges++;
+        if (core_rise_edges == 2) begin
+          core_in_reset   <= 1'b0;
+          core_live_cycles = 0;
+        end
+      end
+    end
+
+    // next beat
+    if (!llr_valid || beat_taken) begin
+      if (llr_gap > 0) begin
+        llr_gap--;
+        llr_valid <= 1'b0;
+      end else if (beat_queue.size() > 0 && beat_may_go(beat_queue[0])) begin
+        llr_valid <= 1'b1;
+        llr_first <= beat_queue[0].first;
+        llr_last  <= beat_queue[0].last;
+        llr_tag   <= beat_queue[0].tag;
+        llr_data  <= beat_queue[0].data;
+      end else
+        llr_valid <= 1'b0;
+    end
+
+    // next descriptor, its deadline taken from the time base it will meet
+    if (!desc_valid || desc_taken) begin
+      if (desc_gap > 0) begin
+        desc_gap--;
+        desc_valid <= 1'b0;
+      end else if (desc_queue.size() > 0) begin
+        desc_valid <= 1'b1;
+        desc_data  <= desc_with(desc_queue[0].data, desc_queue[0].data[7:0], now_units() + 16'(desc_queue[0].ahead));
+      end else
+        desc_valid <= 1'b0;
+    end else if (core_in_reset)
+      desc_data <= desc_with(desc_queue[0].data, desc_queue[0].data[7:0], now_units() + 16'(desc_queue[0].ahead));
+
+    if (res_hold_low || !core_reset_seen)
+      res_ready <= 1'b0;
+    else
+      res_ready <= res_ready_percent >= 100 || int'($urandom % 100) < res_ready_percent;
+  end
+
+  // REGISTER PORT MONITOR
+  bit      host_open      = 1'b0;     // a request is up and not yet finished
+  bit      reg_ack_last   = 1'b0;
+  bit      reg_req_last   = 1'b0;
+  int      accesses       = 0;
+  realtime host_ack_time  = 0.0;
+  realtime host_free_time = -1.0;
+
+  always @(posedge clk_reg) begin
+    bit rise;
+
+    if (reg_reset_seen && $isunknown(reg_ack))
+      fail("unknown reg_ack");
+    rise         = reg_reset_seen && reg_ack === 1'b1 && !reg_ack_last;
+    reg_ack_last = reg_reset_seen && reg_ack === 1'b1;
+
+    if (rise) begin
+      host_ack_time = $realtime;
+      if (!host_open)
+        fail("reg_ack rose with no request open");
+      else if (!reg_req_last)
+        fail("reg_ack rose one cycle after reg_req, too soon to belong to it");
+      // a core-side acknowledge needs up to about three clk_reg edges to reach the port
+      if (core_in_reset && $realtime - core_reset_since > 4.0 * reg_period)
+        fail("reg_ack rose while the core had been in reset for more than four clk_reg cycles");
+    end
+
+    reg_req_last = reg_req;
+
+    if (!rst_reg_n) begin
+      reg_rise_edges = 0;
+      if (reg_fall_edges < 2) begin
+        reg_fall_edges++;
+        if (reg_fall_edges == 2) begin
+          reg_in_reset  <= 1'b1;
+          reg_reset_seen = 1'b1;
+          reg_resets++;
+        end
+      end
+    end else begin
+      reg_fall_edges = 0;
+      if (reg_in_reset) begin
+        reg_rise_edges++;
+        if (reg_rise_edges == 2)
+          reg_in_reset <= 1'b0;
+      end
+    end
+  end
+
+  // PORTS IN RESET
+  llr_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
+      core_in_reset |-> !(llr_valid && llr_ready))
+    else fail("an LLR beat was taken while the core was in reset");
+
+  desc_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
+      core_in_reset |-> !(desc_valid && desc_ready))
+    else fail("a descriptor was taken while the core was in reset");
+
+  res_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
+      core_in_reset |-> !(res_valid && res_ready))
+    else fail("a result was taken while the core was in reset");
+
+  reg_quiet_in_reset: assert property (@(posedge clk_reg) disable iff (!reg_reset_seen)
+      reg_in_reset |-> !(reg_req && reg_ack))
+    else fail("a register access was acknowledged while the register port was in reset");
+
+  core_outputs_low_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
+      core_in_reset |-> !llr_ready && !desc_ready && !res_valid)
+    else fail("llr_ready, desc_ready or res_valid high while the core was in reset");
+
+  reg_ack_low_in_reset: assert property (@(posedge clk_reg) disable iff (!reg_reset_seen)
+      reg_in_reset |-> !reg_ack)
+    else fail("reg_ack high while the register port was in reset");
+
+  // REGISTER HOST
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done,
+                            input bit abort_on_reset = 1'b1, input bit start_now = 1'b0);
+    int waited;
+
+    done  = 1'b0;
+    rdata = '0;
+    // back-to-back accesses start at the edge where the last one saw reg_ack low
+    if (!start_now && $realtime != host_free_time)
+      @(posedge clk_reg);
+    reg_wr        <= write;
+    reg_addr      <= addr;
+    reg_wdata     <= write ? wdata : 32'($urandom);
+    reg_req       <= 1'b1;
+    host_open      = 1'b1;
+    accesses++;
+
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (abort_on_reset && !rst_reg_n) begin
+        // the host shares the register reset, so it drops the request and starts again later
+        reg_req <= 1'b0;
+        while (!reg_in_reset)
+          @(posedge clk_reg);
+        host_open = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1 && waited < 4000);
+
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for a %s of 0x%03h within %0d clk_reg cycles", write ? "write" : "read", addr, waited));
+      reg_req  <= 1'b0;
+      host_open = 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    if (!write && $isunknown(rdata))
+      fail($sformatf("unknown reg_rdata 0x%08h for 0x%03h", rdata, addr));
+
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 4000);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stayed high after the request for 0x%03h fell", addr));
+    host_open      = 1'b0;
+    done           = 1'b1;
+    host_free_time = $realtime;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    reg_access(1'b1, addr, data, unused, done);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, addr, '0, data, done);
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, addr, value, expected, mask));
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(int cycles);
+    @(posedge clk_reg);
+    #(reg_period * 0.3);
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #(reg_period * 0.3);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic wait_core_live();
+    while (core_in_reset || !rst_core_n)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_reg_live();
+    while (reg_in_reset || !rst_reg_n)
+      @(posedge clk_reg);
+  endtask
+
+  task automatic start_up();
+    repeat (6) @(posedge clk_reg);
+    #(reg_period * 0.3);
+    rst_reg_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    wait_core_live();
+    wait_reg_live();
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // TRAFFIC
+  localparam int FAR_UNITS = 30000;
+
+  int tag_next = 0;
+
+  function automatic logic [7:0] free_tag();
+    for (int i = 0; i < 256; i++) begin
+      int tag;
+      tag = (tag_next + i) % 256;
+      if (tag_busy[tag] == 0) begin
+        tag_next = tag + 1;
+        return 8'(tag);
+      end
+    end
+    fail("every tag is in use");
+    return 8'd0;
+  endfunction
+
+  function automatic void queue_beats(int index, logic [7:0] tag, int after_serial, int from_beat,
+                                      int count, bit first_on_start, int last_at);
+    for (int b = from_beat; b < from_beat + count; b++) begin
+      beat_item_t item;
+      item.first        = first_on_start && b == from_beat;
+      item.last         = b == last_at;
+      item.tag          = tag;
+      item.data         = beat_store[cases[index].beat_base + b];
+      item.after_serial = after_serial;
+      beat_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void queue_block(int index, logic [7:0] tag, int after_serial);
+    int beats;
+    beats = cases[index].n / 16;
+    queue_beats(index, tag, after_serial, 0, beats, 1'b1, beats - 1);
+  endfunction
+
+  function automatic int queue_descriptor(int index, logic [7:0] tag, int allow, int ahead);
+    desc_item_t item;
+    item.serial     = serial_counter++;
+    item.case_index = index;
+    item.data       = desc_with(cases[index].desc, tag, 16'd0);
+    item.allow      = allow;
+    item.ahead      = ahead;
+    desc_queue.push_back(item);
+    tag_busy[tag]++;
+    return item.serial;
+  endfunction
+
+  function automatic int send_case(int index, int allow = ALLOW_CASE, int ahead = FAR_UNITS);
+    logic [7:0] tag;
+    int         serial;
+    tag    = free_tag();
+    serial = queue_descriptor(index, tag, allow, ahead);
+    queue_block(index, tag, serial);
+    return serial;
+  endfunction
+
+  function automatic bit drained();
+    return beat_queue.size() == 0 && desc_queue.size() == 0 && !llr_valid && !desc_valid;
+  endfunction
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    foreach (open_serials[i]) begin
+      record_t entry;
+      entry = records[open_serials[i]];
+      if (entry.state == DESC_SERVED && !block_pending(entry.serial))
+        count++;
+      else if (entry.allow == ALLOW_EXPIRED || ((entry.allow & ALLOW_EXPIRED) && passed(entry.deadline, now_units())))
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_results(int limit_cycles = 60000);
+    int waited;
+    waited = 0;
+    while ((!drained() || outstanding() > 0) && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit_cycles) begin
+      fail($sformatf("%0d descriptors still without a result after %0d cycles, %0d beats and %0d descriptors unsent",
+                     outstanding(), limit_cycles, beat_queue.size(), desc_queue.size()));
+      foreach (open_serials[i]) begin
+        record_t entry;
+        entry = records[open_serials[i]];
+        info($sformatf("  open descriptor %0d tag %0d state %0d deadline %0d", entry.serial, entry.tag, entry.state, entry.deadline));
+      end
+    end
+    repeat (40) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until_results(int count, int limit_cycles = 60000);
+    int waited;
+    waited = 0;
+    while (results_total < count && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (results_total < count)
+      fail($sformatf("only %0d of %0d results after %0d cycles", results_total, count, limit_cycles));
+  endtask
+
+  function automatic int waiting_count();
+    int count;
+    count = 0;
+    foreach (open_serials[i])
+      if (records[open_serials[i]].state == DESC_WAITING)
+        count++;
+    return count;
+  endfunction
+
+  // FIRMWARE
+  logic [31:0] crc_last_written = '0;
+  int          map_last_written = -1;
+
+  task automatic load_tables(int used [$] = {});
+    bit sizes [64];
+    bit rows [64];
+    int crc_rows;
+    int map_rows;
+
+    if (used.size() == 0)
+      foreach (cases[i])
+        used.push_back(i);
+    foreach (used[u]) begin
+      case_t entry;
+      entry = cases[used[u]];
+      sizes[entry.desc[21:16]] = 1'b1;
+      rows[entry.desc[15:10]]  = 1'b1;
+      if (entry.n == 512)
+        rows[(entry.desc[15:10] + 1) % 64] = 1'b1;
+    end
+
+    crc_rows = 0;
+    for (int row = 0; row < 228; row++) begin
+      if (row >= 164 && !sizes[row - 164])
+        continue;
+      reg_write(REG_CRC_ROW, 32'(row));
+      reg_write(REG_CRC_DATA, crc_table[row]);
+      crc_last_written = crc_table[row];
+      crc_rows++;
+    end
+
+    map_rows = 0;
+    for (int row = 0; row < 64; row++) begin
+      if (!rows[row])
+        continue;
+      reg_write(REG_MAP_ROW, 32'(row));
+      for (int word = 0; word < 8; word++)
+        reg_write(REG_MAP_DATA + 16'(4 * word), map_table[row][32 * word +: 32]);
+      map_last_written = row;
+      map_rows++;
+    end
+    info($sformatf("loaded %0d CRC rows and %0d map rows", crc_rows, map_rows));
+    check_table_registers();
+  endtask
+
+  task automatic check_table_registers();
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(REG_CRC_DATA, crc_last_written, '1, "CRC_DATA after the load");
+    if (map_last_written >= 0) begin
+      reg_expect(REG_MAP_ROW, 32'(map_last_written), 32'h3F, "MAP_ROW after the load");
+      reg_expect(REG_MAP_DATA + 16'd28, map_table[map_last_written][255:224], '1, "MAP_DATA 7 after the load");
+      reg_expect(REG_MAP_DATA, map_table[map_last_written][31:0], '1, "MAP_DATA 0 after the load");
+    end
+  endtask
+
+  task automatic check_quiet_registers(string what);
+    reg_expect(REG_RESULTS, 32'(results_since_reset % 65536), 32'hFFFF, {"RESULTS ", what});
+  endtask
+
+  task automatic check_time_register();
+    logic [31:0] value;
+    logic [15:0] model;
+    logic [15:0] difference;
+    model = now_units();
+    reg_read(REG_TIME, value);
+    difference = value[15:0] - model;
+    if (!(difference inside {16'hFFFF, 16'h0000, 16'h0001, 16'h0002, 16'h0003}))
+      fail($sformatf("TIME reads %0d, the bench counts %0d units since the core reset", value[15:0], model));
+  endtask
+
+  // RESULT INTERVALS
+  function automatic longint longest_interval(int skip);
+    longint longest;
+    longest = 0;
+    for (int i = skip; i < int'(result_cycles.size()) - skip; i++)
+      if (result_cycles[i] > longest)
+        longest = result_cycles[i];
+    return longest;
+  endfunction
+
+  // CASE SELECTION
+  function automatic int find_case(int n = 0, int status = -1, int rate_match = -1, int k = 0, int skip = 0);
+    for (int i = 0; i < cases.size(); i++)
+      if ((n == 0 || cases[i].n == n) && (status < 0 || cases[i].status == status) &&
+          (rate_match < 0 || cases[i].rate_match == rate_match) && (k == 0 || cases[i].k == k)) begin
+        if (skip == 0)
+          return i;
+        skip--;
+      end
+    return -1;
+  endfunction
+
+  function automatic int find_survivor(int n, int skip = 0);
+    for (int i = 0; i < cases.size(); i++)
+      if (cases[i].n == n && cases[i].status != ST_STOPPED) begin
+        if (skip == 0)
+          return i;
+        skip--;
+      end
+    return -1;
+  endfunction
+
+  // TEST HELPERS
+  function automatic int count_status(int status);
+    int count;
+    count = 0;
+    foreach (cases[i])
+      if (cases[i].status == status)
+        count++;
+    return count;
+  endfunction
+
+  task automatic send_all(int first_case = 0, int last_case = -1);
+    if (last_case < 0)
+      last_case = cases.size() - 1;
+    for (int i = first_case; i <= last_case; i++)
+      void'(send_case(i));
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_llr_busy();
+    int waited;
+    waited = 0;
+    while (!(llr_valid && !llr_first) && waited < 100000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 100000)
+      fail("no LLR traffic to reset into");
+  endtask
+
+  task automatic wait_accepted(int serial);
+    int waited;
+    waited = 0;
+    while (!desc_accepted.exists(serial) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!desc_accepted.exists(serial))
+      fail($sformatf("descriptor %0d was never accepted", serial));
+  endtask
+
+  task automatic expect_status(logic [2:0] expected, string what);
+    reg_expect(REG_STATUS, {29'd0, expected}, 32'hFFFF_FFFF, what);
+  endtask
+
+  // BASIC
+  task automatic test_basic();
+    bit sizes [int];
+    bit seen_n [int];
+    bit seen_rm [int];
+
+    load_group("basic");
+    foreach (cases[i]) begin
+      seen_n[cases[i].n]           = 1'b1;
+      seen_rm[cases[i].rate_match] = 1'b1;
+      sizes[cases[i].k]            = 1'b1;
+    end
+    if (seen_n.size() != 3 || seen_rm.size() != 3 || sizes.size() < 3)
+      fail($sformatf("basic cases cover %0d mother codes, %0d rate-matching kinds and %0d DCI sizes",
+                     seen_n.size(), seen_rm.size(), sizes.size()));
+    start_up();
+
+    // reset values and register behaviour
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    expect_status(3'b000, "STATUS after reset");
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after reset");
+    reg_expect(REG_DEC_TIME, DEC_TIME_RESET, '1, "DEC_TIME after reset");
+    reg_expect(REG_PRE_METRIC, 32'd0, '1, "PRE_METRIC after reset");
+    reg_expect(REG_RESULTS, 32'd0, '1, "RESULTS after reset");
+    reg_expect(REG_PERF, 32'd0, '1, "PERF after reset");
+    reg_expect(REG_MAP_ROW, 32'd0, '1, "MAP_ROW after reset");
+    reg_expect(REG_CRC_ROW, 32'd0, '1, "CRC_ROW after reset");
+    reg_expect(REG_CRC_DATA, 32'd0, '1, "CRC_DATA after reset");
+    for (int word = 0; word < 8; word++)
+      reg_expect(REG_MAP_DATA + 16'(4 * word), 32'd0, '1, "MAP_DATA after reset");
+    reg_expect(REG_UNLISTED, 32'd0, '1, "unlisted address");
+    reg_write(REG_UNLISTED, 32'hFFFF_FFFF);
+    reg_expect(REG_UNLISTED, 32'd0, '1, "unlisted address after a write");
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_expect(REG_ID + 16'd3, ID_VALUE, '1, "ID with address bits 1:0 set");
+    reg_write(REG_STOP_THRESHOLD, 32'h0000_0155);
+    reg_expect(REG_STOP_THRESHOLD, 32'h0000_0155, 32'h3FF, "STOP_THRESHOLD written");
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    reg_write(REG_DEC_TIME, 32'h0012_3456);
+    reg_expect(REG_DEC_TIME, 32'h0012_3456, 32'hFF_FFFF, "DEC_TIME written");
+    reg_write(REG_DEC_TIME, DEC_TIME_RESET);
+    check_time_register();
+
+    load_tables();
+
+    // one candidate alone, so PRE_METRIC has a known value
+    void'(send_case(0));
+    wait_results();
+    reg_expect(REG_PRE_METRIC, 32'(cases[0].pre_metric), 32'h3FF, "PRE_METRIC after one candidate");
+    reg_expect(REG_RESULTS, 32'd1, 32'hFFFF, "RESULTS after one candidate");
+
+    send_all(1);
+    wait_results();
+    check_quiet_registers("after the basic cases");
+    expect_status(3'b000, "STATUS with no discard or expiry");
+    check_time_register();
+  endtask
+
+  // RATE-MATCHING MAPS
+  task automatic test_r1_rate_matching();
+    int punctured;
+    int repeated;
+
+    load_group("r1");
+    repeated  = -1;
+    punctured = -1;
+    foreach (cases[i])
+      if (cases[i].n == 512 && cases[i].k == 164) begin
+        if (cases[i].e == 432)
+          punctured = i;
+        if (cases[i].e == 864)
+          repeated = i;
+      end
+    if (punctured < 0 || repeated < 0) begin
+      fail("r1 cases lack K = 164, N = 512 at E = 432 or E = 864");
+      return;
+    end
+    if (cases[punctured].status != ST_DECODED || cases[repeated].status != ST_DECODED)
+      fail("r1 cases are not both expected to decode");
+    if (cases[punctured].desc[15:10] == cases[repeated].desc[15:10])
+      fail("r1 cases share one bit-type map");
+    info($sformatf("E = 432 uses map row %0d and E = 864 map row %0d",
+                   cases[punctured].desc[15:10], cases[repeated].desc[15:10]));
+
+    start_up();
+    load_tables();
+    send_all();
+    wait_results();
+    check_quiet_registers("after the r1 cases");
+  endtask
+
+  // SHARED CRC TABLE
+  task automatic test_r2_crc_table();
+    int size_k [int];
+    bit k164;
+    bit k100;
+
+    load_group("r2");
+    k164 = 1'b0;
+    k100 = 1'b0;
+    foreach (cases[i]) begin
+      int size;
+      size = int'(cases[i].desc[21:16]);
+      if (size_k.exists(size) && size_k[size] != cases[i].k)
+        fail($sformatf("size_idx %0d used with K %0d and %0d", size, size_k[size], cases[i].k));
+      size_k[size] = cases[i].k;
+      if (crc_table[164 + size][31:24] != 8'(cases[i].k))
+        fail($sformatf("CRC preset row %0d holds K %0d, case %0d has K %0d", 164 + size,
+                       crc_table[164 + size][31:24], i, cases[i].k));
+      k164 |= cases[i].k == 164;
+      k100 |= cases[i].k == 100;
+    end
+    if (size_k.size() < 4 || !k164 || !k100)
+      fail($sformatf("r2 cases have %0d DCI sizes, K = 164 %0s, K = 100 %0s", size_k.size(),
+                     k164 ? "present" : "missing", k100 ? "present" : "missing"));
+
+    start_up();
+    load_tables();
+    send_all();
+    wait_results();
+    check_quiet_registers("after the r2 cases");
+  endtask
+
+  // NOISE
+  task automatic test_noise();
+    load_group("noise");
+    if (count_status(ST_CRC_FAIL) == 0 || count_status(ST_STOPPED) == 0)
+      fail($sformatf("noise cases hold %0d CRC_FAIL and %0d STOPPED", count_status(ST_CRC_FAIL),
+                     count_status(ST_STOPPED)));
+    start_up();
+
+    // the threshold is stored and must not change any result
+    reg_write(REG_STOP_THRESHOLD, 32'd0);
+    load_tables();
+    send_all();
+    wait_results();
+    reg_expect(REG_STOP_THRESHOLD, 32'd0, 32'h3FF, "STOP_THRESHOLD after the noise cases");
+    check_quiet_registers("after the noise cases");
+  endtask
+
+  // DEADLINES
+  task automatic send_one(int index, int allow, int ahead);
+    void'(send_case(index, allow, ahead));
+    wait_results();
+  endtask
+
+  task automatic test_deadline();
+    int any;
+    int expiring [3];
+    int short_case;
+    int mid_case;
+    int long_case;
+
+    load_group("basic");
+    any       = find_case(512);
+    short_case = find_survivor(128);
+    mid_case   = find_survivor(256);
+    long_case  = find_survivor(512);
+    if (any < 0 || short_case < 0 || mid_case < 0 || long_case < 0) begin
+      fail("basic cases lack a survivor of every mother code");
+      return;
+    end
+    start_up();
+    load_tables({any, short_case, mid_case, long_case});
+
+    // descriptors whose blocks never come: near, already passed, and more than 2^15 units ahead
+    expiring[0] = queue_descriptor(any, free_tag(), ALLOW_EXPIRED, 4);
+    expiring[1] = queue_descriptor(any, free_tag(), ALLOW_EXPIRED, -20);
+    expiring[2] = queue_descriptor(any, free_tag(), ALLOW_EXPIRED, 16'h8800);
+    void'(queue_descriptor(any, free_tag(), ALLOW_CASE, FAR_UNITS));
+    wait_results();
+    foreach (expiring[i])
+      if (records[expiring[i]].state != DESC_DONE)
+        fail($sformatf("descriptor %0d did not expire", expiring[i]));
+
+    // a block for an expired descriptor has nothing to pair with
+    queue_block(any, records[expiring[0]].tag, -1);
+    wait_results();
+    expect_status(3'b011, "STATUS after expiry and a discard");
+    reg_write(REG_STATUS, 32'd0);
+    expect_status(3'b011, "STATUS after writing 0");
+    reg_write(REG_STATUS, 32'd1);
+    expect_status(3'b010, "STATUS after clearing bit 0");
+    reg_write(REG_STATUS, 32'hFFFF_FFFC);
+    expect_status(3'b010, "STATUS after writing ones above bit 1");
+    reg_write(REG_STATUS, 32'd2);
+    expect_status(3'b000, "STATUS after clearing bit 1");
+
+    // survivors too close to their deadline with the reset DEC_TIME
+    send_one(short_case, ALLOW_DROPPED, 8);
+    send_one(mid_case, ALLOW_DROPPED, 20);
+    send_one(long_case, ALLOW_DROPPED, 40);
+    send_one(long_case, ALLOW_CASE, 600);
+    expect_status(3'b000, "STATUS after deadline drops");
+
+    // each DEC_TIME field applies to its own mother code
+    reg_write(REG_DEC_TIME, 32'h0000_C800);
+    reg_expect(REG_DEC_TIME, 32'h0000_C800, 32'hFF_FFFF, "DEC_TIME written");
+    send_one(mid_case, ALLOW_DROPPED, 100);
+    send_one(short_case, ALLOW_CASE, 100);
+    send_one(long_case, ALLOW_CASE, 150);
+    reg_write(REG_DEC_TIME, 32'h00FF_00C8);
+    send_one(short_case, ALLOW_DROPPED, 100);
+    send_one(mid_case, ALLOW_CASE, 100);
+    send_one(long_case, ALLOW_DROPPED, 200);
+    reg_write(REG_DEC_TIME, DEC_TIME_RESET);
+    send_one(long_case, ALLOW_CASE, 600);
+
+    expect_status(3'b000, "STATUS after every drop");
+    check_time_register();
+    check_quiet_registers("after the deadline cases");
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    int rounds;
+    int stall_low;
+    int longest_low;
+
+    load_group("basic");
+    start_up();
+    load_tables();
+    llr_gap_percent   = 30;
+    llr_gap_max       = 6;
+    desc_gap_percent  = 40;
+    desc_gap_max      = 12;
+    res_ready_percent = 50;
+
+    send_all();
+    for (int i = 0; i < cases.size() && i < 4; i++)
+      void'(send_case(i));
+
+    // two long stalls on res_ready while blocks keep coming
+    for (int stall = 0; stall < 2; stall++) begin
+      wait_until_results(results_total + 3);
+      res_hold_low = 1'b1;
+      stall_low    = 0;
+      longest_low  = 0;
+      for (int cycle = 0; cycle < 2000 + 1000 * stall; cycle++) begin
+        @(posedge clk_core);
+        stall_low   = llr_ready === 1'b0 ? stall_low + 1 : 0;
+        longest_low = stall_low > longest_low ? stall_low : longest_low;
+      end
+      res_hold_low = 1'b0;
+      info($sformatf("stall %0d: llr_ready was low for up to %0d cycles, %0d descriptors waiting",
+                     stall, longest_low, waiting_count()));
+    end
+    wait_results();
+    check_quiet_registers("after back-pressure");
+  endtask
+
+  // CORE RESET
+  task automatic test_r5_core_reset();
+    int     long_case;
+    int     mid_case;
+    int     serial;
+    longint first_desc;
+    longint first_beat;
+    logic [7:0] tag;
+
+    load_group("basic");
+    long_case = find_case(512);
+    mid_case  = find_case(256);
+    start_up();
+    load_tables({0, 1, 2, 3, long_case, mid_case});
+
+    // traffic, then a reset in the middle of a block
+    reg_write(REG_STOP_THRESHOLD, 32'h0000_00AB);
+    reg_write(REG_DEC_TIME, 32'h0040_5060);
+    for (int i = 0; i < cases.size() && i < 4; i++)
+      void'(send_case(i));
+    wait_until_results(2);
+    serial = send_case(long_case);
+    for (int cycle = 0; cycle < 100000 && !(block_open && block_serial == serial && block_beats >= 10); cycle++)
+      @(posedge clk_core);
+    if (!(block_open && block_serial == serial))
+      fail("the block to cut never started");
+    fork
+      core_reset_pulse(6);
+      begin
+        // queued during the reset, so a descriptor and a beat wait for the first cycle after it
+        wait (core_in_reset == 1'b1);
+        void'(send_case(mid_case));
+        wait (core_in_reset == 1'b0);
+        @(posedge clk_core);
+        first_desc = -1;
+        first_beat = -1;
+        for (int cycle = 0; cycle < 200 && (first_desc < 0 || first_beat < 0); cycle++) begin
+          if (first_desc < 0 && desc_valid && desc_ready === 1'b1)
+            first_desc = cycle;
+          if (first_beat < 0 && llr_valid && llr_ready === 1'b1)
+            first_beat = cycle;
+          @(posedge clk_core);
+        end
+        info($sformatf("after the reset the first descriptor went at cycle %0d and the first beat at cycle %0d",
+                       first_desc, first_beat));
+      end
+    join
+    wait_results();
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after a core reset");
+    reg_expect(REG_DEC_TIME, DEC_TIME_RESET, '1, "DEC_TIME after a core reset");
+    check_quiet_registers("after a reset in mid-block");
+
+    // a reset between a descriptor and its block
+    tag    = free_tag();
+    serial = queue_descriptor(mid_case, tag, ALLOW_CASE, FAR_UNITS);
+    wait_accepted(serial);
+    wait_cycles(5);
+    core_reset_pulse(8);
+    wait_core_live();
+    queue_block(mid_case, tag, -1);
+    wait_results();
+    expect_status(3'b001, "STATUS after a block whose descriptor was lost");
+    reg_write(REG_STATUS, 32'd1);
+    void'(send_case(mid_case));
+    wait_results();
+
+    // a reset with candidates in every stage, then the same cases again
+    for (int i = 0; i < cases.size() && i < 4; i++)
+      void'(send_case(i));
+    void'(send_case(long_case));
+    void'(send_case(mid_case));
+    wait_until_results(results_total + 2);
+    wait_cycles(200);
+    core_reset_pulse(5);
+    wait_results();
+    for (int i = 0; i < cases.size() && i < 4; i++)
+      void'(send_case(i));
+    wait_results();
+    check_quiet_registers("after resets in mid-traffic");
+  endtask
+
+  // REGISTER CROSSING
+  task automatic test_r6_reg_crossing();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          done;
+    realtime     fall_time;
+    int          length;
+
+    load_group("basic");
+    start_up();
+    load_tables({0, 1});
+
+    // a core reset at each phase of a write
+    for (int phase = 0; phase < 36; phase++) begin
+      value  = 32'h100 + 32'(phase);
+      length = phase % 3 == 2 ? 30 : 5;
+      fall_time = 0.0;
+      fork
+        reg_access(1'b1, REG_STOP_THRESHOLD, value, data, done);
+        begin
+          wait (host_open == 1'b1);
+          repeat (phase) @(posedge clk_core);
+          fall_time = $realtime;
+          core_reset_pulse(length);
+        end
+      join
+      wait_core_live();
+      reg_read(REG_STOP_THRESHOLD, data);
+      if (verbose)
+        info($sformatf("write phase %0d: acknowledged %0.2f ns after the reset started, reads 0x%0h",
+                       phase, host_ack_time - fall_time, data));
+      if (host_ack_time < fall_time) begin
+        if (data[9:0] != STOP_THRESHOLD_RESET[9:0])
+          fail($sformatf("phase %0d: a write acknowledged before the reset survived it (0x%0h)", phase, data));
+      end else if (data[9:0] != value[9:0] && data[9:0] != STOP_THRESHOLD_RESET[9:0])
+        fail($sformatf("phase %0d: STOP_THRESHOLD reads 0x%0h after a write of 0x%0h", phase, data, value));
+    end
+
+    // a core reset at each phase of a read
+    for (int phase = 0; phase < 36; phase++) begin
+      length = phase % 3 == 2 ? 30 : 5;
+      fork
+        begin
+          reg_access(1'b0, REG_ID, '0, data, done);
+          if (!done || data != ID_VALUE)
+            fail($sformatf("read at phase %0d returned 0x%08h", phase, data));
+        end
+        begin
+          wait (host_open == 1'b1);
+          repeat (phase) @(posedge clk_core);
+          core_reset_pulse(length);
+        end
+      join
+      wait_core_live();
+    end
+
+    // an access that starts while the core is in reset is taken after it
+    for (int phase = 0; phase < 6; phase++) begin
+      value = 32'h200 + 32'(phase);
+      fork
+        core_reset_pulse(20);
+        begin
+          wait (core_in_reset == 1'b1);
+          repeat (phase) @(posedge clk_reg);
+          reg_write(REG_STOP_THRESHOLD, value);
+        end
+      join
+      wait_core_live();
+      reg_expect(REG_STOP_THRESHOLD, value, 32'h3FF, "a write started during a core reset");
+    end
+
+    // an access in the first cycle after a core reset
+    core_reset_pulse(6);
+    wait (core_in_reset == 1'b0);
+    reg_write(REG_STOP_THRESHOLD, 32'h0000_0077);
+    reg_expect(REG_STOP_THRESHOLD, 32'h0000_0077, 32'h3FF, "a write in the first cycle after a core reset");
+    core_reset_pulse(6);
+    wait (core_in_reset == 1'b0);
+    reg_expect(REG_ID, ID_VALUE, '1, "a read in the first cycle after a core reset");
+
+    // a register reset alone in mid-access, then an access in the first cycle after it
+    for (int phase = 0; phase < 10; phase++) begin
+      reg_write(REG_MAP_ROW, 32'd40);
+      fork
+        reg_access(1'b1, REG_MAP_ROW, 32'd41 + 32'(phase), data, done);
+        begin
+          wait (host_open == 1'b1);
+          repeat (phase) @(posedge clk_reg);
+          reg_reset_pulse(5);
+        end
+      join
+      wait (reg_in_reset == 1'b0);
+      reg_access(1'b0, REG_MAP_ROW, '0, data, done, 1'b1, 1'b1);
+      if (!done || (data[5:0] != 6'd40 && data[5:0] != 6'(41 + phase)))
+        fail($sformatf("phase %0d: MAP_ROW reads 0x%0h after a register reset", phase, data));
+      reg_write(REG_MAP_ROW, 32'd12);
+      reg_expect(REG_MAP_ROW, 32'd12, 32'h3F, "MAP_ROW after a register reset");
+    end
+
+    // both resets at once
+    fork
+      core_reset_pulse(12);
+      reg_reset_pulse(4);
+    join
+    wait_core_live();
+    wait_reg_live();
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after both resets");
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after both resets");
+
+    // the tables survive every core reset
+    void'(send_case(0));
+    void'(send_case(1));
+    wait_results();
+    check_quiet_registers("after the crossing resets");
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+  task automatic test_r8_reset_ports();
+    logic [31:0] data;
+    bit          done;
+
+    load_group("basic");
+    start_up();
+    load_tables({0, 1, 2, 3, 4, 5});
+
+    // a core reset with every valid high and a register read in flight
+    for (int i = 0; i < cases.size() && i < 6; i++)
+      void'(send_case(i));
+    wait_until_results(2);
+    for (int i = 0; i < cases.size() && i < 3; i++)
+      void'(send_case(i));
+    wait_llr_busy();
+    for (int i = 0; i < cases.size() && i < 3; i++)
+      void'(send_case(i));
+    fork
+      core_reset_pulse(6);
+      begin
+        reg_access(1'b0, REG_ID, '0, data, done, 1'b0);
+        if (!done || data != ID_VALUE)
+          fail($sformatf("read across a core reset returned 0x%08h", data));
+      end
+    join
+    wait_results();
+
+    // a register reset with the request held high, while the core keeps working
+    for (int i = 0; i < cases.size() && i < 4; i++)
+      void'(send_case(i));
+    wait_llr_busy();
+    fork
+      begin
+        reg_access(1'b0, REG_ID, '0, data, done, 1'b0);
+        if (!done || data != ID_VALUE)
+          fail($sformatf("read held across a register reset returned 0x%08h", data));
+      end
+      begin
+        wait (host_open == 1'b1);
+        @(posedge clk_reg);
+        reg_reset_pulse(6);
+      end
+    join
+    wait_results();
+
+    // both resets in mid-traffic
+    for (int i = 0; i < cases.size() && i < 4; i++)
+      void'(send_case(i));
+    wait_llr_busy();
+    for (int i = 0; i < cases.size() && i < 2; i++)
+      void'(send_case(i));
+    fork
+      core_reset_pulse(10);
+      reg_reset_pulse(5);
+    join
+    wait_core_live();
+    wait_reg_live();
+    for (int i = 0; i < cases.size() && i < 3; i++)
+      void'(send_case(i));
+    wait_results();
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after the resets");
+    check_quiet_registers("after the port resets");
+  endtask
+
+  // DISCARDS
+  task automatic test_discard();
+    int         long_case;
+    int         short_case;
+    int         serial;
+    int         other;
+    int         taken;
+    logic [7:0] tag;
+
+    load_group("basic");
+    long_case  = find_case(512);
+    short_case = find_case(128);
+    start_up();
+    load_tables({long_case, short_case});
+
+    // a block with no descriptor
+    queue_block(short_case, free_tag(), -1);
+    wait_results();
+    expect_status(3'b001, "STATUS after a block with no descriptor");
+    reg_write(REG_STATUS, 32'd1);
+    expect_status(3'b000, "STATUS after clearing bit 0");
+
+    // a second first beat, a missing last, an early last and a short block, each followed by a good block
+    tag    = free_tag();
+    serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(long_case, tag, serial, 0, 5, 1'b1, -1);
+    queue_block(long_case, tag, serial);
+
+    tag    = free_tag();
+    serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(long_case, tag, serial, 0, 32, 1'b1, -1);
+    queue_beats(long_case, tag, -1, 3, 2, 1'b0, -1);
+    queue_block(long_case, tag, serial);
+
+    tag    = free_tag();
+    serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(long_case, tag, serial, 0, 4, 1'b1, 3);
+    queue_beats(long_case, tag, -1, 4, 28, 1'b0, 31);
+    queue_block(long_case, tag, serial);
+
+    tag    = free_tag();
+    serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(long_case, tag, serial, 0, 8, 1'b1, 7);
+    queue_block(long_case, tag, serial);
+    wait_results();
+    expect_status(3'b001, "STATUS after malformed blocks");
+    reg_write(REG_STATUS, 32'd1);
+
+    // a descriptor left waiting by a bad block expires
+    tag    = free_tag();
+    serial = queue_descriptor(long_case, tag, ALLOW_EXPIRED, 80);
+    queue_beats(long_case, tag, serial, 0, 4, 1'b1, 3);
+    wait_results();
+    if (records[serial].state != DESC_DONE)
+      fail("the descriptor left waiting did not expire");
+    expect_status(3'b011, "STATUS after a discard and an expiry");
+    reg_write(REG_STATUS, 32'd3);
+    expect_status(3'b000, "STATUS after clearing both bits");
+
+    // two descriptors with one tag, served oldest first
+    tag    = free_tag();
+    serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    other  = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_block(long_case, tag, serial);
+    queue_block(short_case, tag, other);
+    wait_results();
+    if (records[serial].state != DESC_DONE || records[other].state != DESC_DONE)
+      fail("two descriptors with one tag were not both served");
+    expect_status(3'b000, "STATUS after two descriptors with one tag");
+
+    // 33 descriptors without blocks: 32 fill the queue, then all expire
+    for (int i = 0; i < 33; i++)
+      void'(queue_descriptor(short_case, free_tag(), ALLOW_EXPIRED, 40));
+    taken = descs_taken;
+    wait_cycles(300);
+    if (descs_taken - taken != 32 || desc_queue.size() != 1 || desc_valid !== 1'b1)
+      fail($sformatf("%0d descriptors taken where 32 can wait", descs_taken - taken));
+    wait_results();
+    reg_write(REG_STATUS, 32'd2);
+    check_quiet_registers("after the discard cases");
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [31:0] perf;
+
+    load_group("workload");
+    foreach (cases[i])
+      if (cases[i].n != 512 || cases[i].k != 164)
+        fail($sformatf("workload case %0d has N %0d and K %0d", i, cases[i].n, cases[i].k));
+    start_up();
+    load_tables();
+    send_all();
+    wait_results();
+    reg_read(REG_PERF, perf);
+    $display("FIGURE predecode_cycles %0d", perf[15:0]);
+    $display("FIGURE decode_cycles %0d", perf[31:16]);
+    info($sformatf("longest interval between results in steady state: %0d cycles over %0d results",
+                   longest_interval(2), results_total));
+    if (perf[15:0] == 0 || perf[31:16] == 0)
+      fail("PERF reads zero after the workload");
+    check_quiet_registers("after the workload");
+  endtask
+
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 800.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run passed %0.0f us", limit_us));
+    finish_run();
+  end
+
+  always @(posedge clk_core)
+    if (errors >= 40) begin
+      $display("INFO  too many errors, stopping");
+      finish_run();
+    end
+
+  task automatic finish_run();
+    info($sformatf("%0d results: %0d DECODED (%0d with the transmitted payload), %0d CRC_FAIL, %0d STOPPED, %0d DROPPED, %0d EXPIRED",
+                   results_total, status_counts[ST_DECODED], decoded_transmitted, status_counts[ST_CRC_FAIL],
+                   status_counts[ST_STOPPED], status_counts[ST_DROPPED], status_counts[ST_EXPIRED]));
+    info($sformatf("%0d descriptors and %0d beats taken, %0d blocks discarded, %0d beats outside a block",
+                   descs_taken, beats_taken, discards, stray_beats));
+    info($sformatf("%0d register accesses, %0d core and %0d register resets after the first",
+                   accesses, core_resets - 1, reg_resets - 1));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("%0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    $timeformat(-9, 2, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    verbose = $test$plusargs("verbose");
+    foreach (tag_busy[i])
+      tag_busy[i] = 0;
+    foreach (status_counts[i])
+      status_counts[i] = 0;
+    info($sformatf("clk_core %0.3f ns, clk_reg %0.3f ns", core_period, reg_period));
+
+    load_tables_from_files();
+    case (test_name)
+      "basic":            test_basic();
+      "r1_rate_matching": test_r1_rate_matching();
+      "r2_crc_table":     test_r2_crc_table();
+      "noise":            test_noise();
+      "deadline":         test_deadline();
+      "backpressure":     test_backpressure();
+      "r5_core_reset":    test_r5_core_reset();
+      "r6_reg_crossing":  test_r6_reg_crossing();
+      "r8_reset_ports":   test_r8_reset_ports();
+      "discard":          test_discard();
+      "workload":         test_workload();
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_results();
+    if (outstanding() > 0)
+      fail($sformatf("%0d descriptors never got a result", outstanding()));
+    finish_run();
+  end
+
+endmodule
