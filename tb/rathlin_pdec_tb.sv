@@ -563,7 +563,9 @@ module rathlin_pdec_tb;
       host_ack_time = $realtime;
       if (!host_open)
         fail("reg_ack rose with no request open");
-      else if (!reg_req_last)
+      // the port may still finish an aborted access in the two edges before
+      // a register reset takes effect, after the host has dropped reg_req
+      else if (!reg_req_last && rst_reg_n)
         fail("reg_ack rose one cycle after reg_req, too soon to belong to it");
       // a core-side acknowledge needs up to about three clk_reg edges to reach the port
       if (core_in_reset && $realtime - core_reset_since > 4.0 * reg_period)
