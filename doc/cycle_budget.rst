@@ -113,3 +113,97 @@ the end of the first 128 leaves. The pre-decoder splits the same nodes in
 both cases. Only two of its end nodes change type: leaves 0 to 127 are a
 repetition node at E = 864 and a rate-0 node at E = 432, and leaves 288 to
 303 are a rate-0 node at E = 864 and a repetition node at E = 432.
+
+Full decoder at 8 PEs
+---------------------
+
+The full decoder keeps node sizes 2 to 16 in registers and larger nodes in
+the path-LLR SRAMs, with the 8 pairs ``(a_i, a_{i+m})`` of each path in one
+row, so one read feeds every PE. A child of ``h`` rows (``h`` = child size
+/ 16) costs two reads and one write a row, 3 cycles a row, plus 1 or 2
+cycles to drain the write pipeline before the parent's next step. A step
+whose child is a rate-0 node writes nothing and costs child size / 8 cycles,
+at least one. Each information leaf costs one PE cycle and the four cycles
+of the metric loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Part (E = 864)
+     - Cycles
+     - From
+   * - start: preset row, two map rows, node types, root set-up
+     - 8
+     -
+   * - f and g PE cycles, every node size
+     - 686
+     - the split counts above, size / 16 cycles a step, one at least
+   * - row writes into the path-LLR SRAMs
+     - 132
+     - one a row of every child kept in SRAM
+   * - drain before the last row write of a step
+     - 60
+     -
+   * - metric loop
+     - 628
+     - 4 x 164, less 28 that overlap partial-sum work and the end
+   * - partial-sum SRAM updates for left children of 64 to 256
+     - 106
+     -
+   * - end: pipeline drain, final selection, hand-off
+     - 16
+     -
+   * - total
+     - 1,636
+     - limit 1,900
+
+At E = 432 the same schedule gives 1,573 cycles. At 4 PEs the f and g cycles
+roughly double for the large nodes and the total is 2,078 cycles at E = 864
+(1,973 at E = 432), over the limit. These figures were measured in the
+decoder's unit runs, and the workload run of the testbench measures 1,636
+cycles in the PERF register with the pre-decoder competing, since the full
+decoder has priority on every shared SRAM.
+
+Pre-decoder
+-----------
+
+The pre-decoder keeps node sizes 2 to 32 in registers and capture registers
+and larger ones in its two path SRAMs. Steps with a child of 16 LLRs or
+fewer take one cycle each, a child of 32 takes two cycles plus two of read
+latency, and larger children take one cycle a beat of 16 pairs and one a
+written row. Each information leaf costs three cycles (the PE cycle and the
+two-cycle metric loop), and a repetition node that fits one beat five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Part (E = 864, no competition)
+     - Cycles
+     - From
+   * - start: first map row and CRC preset row
+     - 5
+     -
+   * - f and g cycles
+     - 438
+     - the split counts above
+   * - row writes that cost a cycle
+     - 16
+     - 40 writes, 24 of them hidden under reads
+   * - drain after SRAM steps
+     - 59
+     -
+   * - metric loop for 164 decisions
+     - 372
+     - 142 leaves and 22 repetition nodes
+   * - next-node look-up after pruned nodes, finish and hand-off
+     - 39
+     -
+   * - total
+     - 929
+     - limit 1,300
+
+With the full decoder holding the candidate SRAMs and tables first, the
+worst case measured by the workload run is 957 cycles. The unit runs with
+60% of the pre-decoder's requests denied at random reached 1,024.

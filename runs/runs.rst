@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run of the flow. WNS and TNS are setup at the slow corner
+in func mode; hold is the worst hold slack. Placement runs use ideal clocks
+and placement parasitics. The record column names the run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 9 9 9 9 9 12 15
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synthesis at DEC_PES 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 24,508 with SRAMs
+     - ``synthesis_dec_pes.rst``
+   * - synthesis at DEC_PES 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 29,110 with SRAMs
+     - ``synthesis_dec_pes.rst``
+   * - first full placement
+     - detailed placement
+     - 0
+     - 0
+     - -10.2
+     - 0
+     - not run
+     -
+     - ``placement_trial.rst``
+   * - placement at the bench commit
+     - detailed placement
+     - -32.4
+     - -159
+     - -9.7
+     - 0
+     - not run
+     - 15,063
+     - ``placement_trial.rst``
