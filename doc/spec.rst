@@ -223,6 +223,22 @@ The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
 clocks at 100 MHz, ``test_mode`` at 1, ``scan_en`` timed). Each decoder has a
 clock gate that stops it when idle, with ``scan_en`` as the gate's test enable.
 
+Floorplan
+---------
+
+The block is a tall rectangle, 1.5 times as high as wide, sized for 48%
+utilization of standard cells and macros. The SRAMs stand in two columns,
+none of them turned, with their pins toward the datapath channel between the
+columns: the full decoder in the south half, the pre-decoder in the north,
+and the tables between them. LLRs enter on the west edge, descriptors and
+the register port on the north edge, and results leave on the east edge.
+Signals route on M2 to M7, and M8 and M9 carry the supply. The sizes and the
+grid are derived in :doc:`floorplan`.
+
+The clock enters at the middle of the south edge and is taken to the centre
+of the block before it branches. The SRAM clock pins hang on the register
+tree, not on a tree of their own.
+
 Memories
 --------
 
