@@ -193,7 +193,8 @@ map is firmware's data). With puncturing the generator also freezes ``u_j``
 for ``j < T``, with ``T = ceil(3N/4 - E/2)`` when ``E >= 3N/4`` and
 ``T = ceil(9N/16 - E/4)`` otherwise, and the punctured positions. For N = 512,
 K = 164 and E = 432 that freezes ``u_0`` to ``u_167``, and with E = 864
-nothing more is frozen.
+nothing more is frozen. A few cases freeze further bits (the last leaves of
+the code) so that a decode ends on a rate-0 node after its last decision.
 
 Worst-case decode time
 ----------------------

@@ -53,10 +53,10 @@ def polarization_weight(n):
     return weights
 
 
-def information_set(k, n, e):
+def information_set(k, n, e, extra=()):
     mode = rate_matching(k, n, e)
     pattern = subblock_pattern(n)
-    frozen = set()
+    frozen = set(extra)
     if mode == PUNCTURING:
         frozen.update(pattern[:n - e])
         if e >= 3 * n / 4:
@@ -145,11 +145,11 @@ class Tables:
             assert self.sizes[k] < 64
         return self.sizes[k]
 
-    def map_index(self, k, n, e):
+    def map_index(self, k, n, e, extra=()):
         mode = rate_matching(k, n, e)
-        key = (k, n, mode, None if mode == REPETITION else e)
+        key = (k, n, mode, None if mode == REPETITION else e, tuple(extra))
         if key not in self.maps:
-            info = information_set(k, n, e)
+            info = information_set(k, n, e, extra)
             rows = model.map_rows(info, n)
             assert self.next_row + len(rows) <= model.MAP_ROWS, 'bit-type map is full'
             self.maps[key] = (self.next_row, info)
@@ -164,12 +164,12 @@ class Tables:
 
 # CASE BUILDING
 
-def build_case(tables, k, e, snr_db, seed, rnti, payload=None, noise_only=False):
+def build_case(tables, k, e, snr_db, seed, rnti, payload=None, noise_only=False, extra=()):
     n = mother_code(k, e)
     assert n in (128, 256, 512), f'K={k} E={e} gives N={n}'
     mode = rate_matching(k, n, e)
     size_idx = tables.size_index(k)
-    map_idx, info = tables.map_index(k, n, e)
+    map_idx, info = tables.map_index(k, n, e, extra)
     rng = np.random.default_rng(seed)
     if payload is None:
         payload = [int(b) for b in rng.integers(0, 2, k - 24)]
@@ -231,7 +231,8 @@ def outcome(case, result):
 
 # GROUPS
 
-# K, E, SNR in dB, seed, RNTI, shared payload seed or None, noise only, wanted outcome
+# K, E, SNR in dB, seed, RNTI, shared payload seed or None, noise only, wanted outcome,
+# and optionally more u_j to freeze
 GROUPS = {
     'basic': [
         (36, 108, -1.0, 1000, 0x1234, None, False, None),
@@ -275,15 +276,25 @@ GROUPS = {
         (164, 864, 0.5, 5000 + 10 * number, 0x1000 + 17 * number, None, False, 'decoded')
         for number in range(8)
     ],
+    # strong noise-only blocks that stop above metric 511, so only PRE_METRIC shows the metric
+    'predecoder': [
+        (40, 144, 20.0, 9001, 0x2222, None, True, 'stopped'),
+        (100, 216, 20.0, 9000, 0x2222, None, True, 'stopped'),
+        (60, 108, 25.0, 9005, 0x2222, None, True, 'stopped'),
+        # maps with the last leaves frozen, ending on a rate-0 node that raises path 0's metric
+        (40, 144, -4.0, 7040, 0x1111, None, False, None, range(124, 128)),
+        (40, 144, -2.5, 7008, 0x1111, None, False, None, range(112, 128)),
+    ],
 }
 
 
 def make_case(tables, entry, seed):
-    k, e, snr, _, rnti, payload_seed, noise_only, want = entry
+    k, e, snr, _, rnti, payload_seed, noise_only, want, *rest = entry
+    extra = rest[0] if rest else ()
     payload = None
     if payload_seed is not None:
         payload = [int(b) for b in np.random.default_rng(payload_seed).integers(0, 2, k - 24)]
-    case = build_case(tables, k, e, snr, seed, rnti, payload, noise_only)
+    case = build_case(tables, k, e, snr, seed, rnti, payload, noise_only, extra)
     case['want'] = want
     return case
 
@@ -355,9 +366,10 @@ def all_files(tables, groups):
 def summary(tables, groups):
     for k, size_idx in tables.sizes.items():
         print(f'size_idx {size_idx}: K={k}, CRC row {model.PRESET_ROW + size_idx}')
-    for (k, n, mode, e), (row, _) in tables.maps.items():
+    for (k, n, mode, e, extra), (row, _) in tables.maps.items():
         rows = f'{row}..{row + 1}' if n == 512 else f'{row}'
-        print(f"map rows {rows}: K={k} N={n} {MODE_NAMES[mode]}{'' if e is None else f' E={e}'}")
+        print(f"map rows {rows}: K={k} N={n} {MODE_NAMES[mode]}{'' if e is None else f' E={e}'}"
+              f"{f', u{extra[0]} to u{extra[-1]} frozen' if extra else ''}")
     for name, cases in groups.items():
         counts = {}
         for number, case in enumerate(cases):

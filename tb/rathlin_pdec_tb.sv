@@ -206,6 +206,8 @@ module rathlin_pdec_tb;
   int         decoded_transmitted  = 0;
   longint     last_result_cycle    = -1;
   longint     result_cycles [$];
+  int         result_cases [$];    // case behind each result, -1 when none matched
+  longint     result_at [$];
 
   function automatic int oldest_waiting(logic [7:0] tag);
     foreach (open_serials[i]) begin
@@ -399,6 +401,8 @@ module rathlin_pdec_tb;
     if (last_result_cycle >= 0)
       result_cycles.push_back(core_cycle - last_result_cycle);
     last_result_cycle = core_cycle;
+    result_cases.push_back(chosen < 0 ? -1 : records[chosen].case_index);
+    result_at.push_back(core_cycle);
 
     if (chosen < 0) begin
       if (first_reason == "")
@@ -999,6 +1003,30 @@ module rathlin_pdec_tb;
     reg_expect(REG_STATUS, {29'd0, expected}, 32'hFFFF_FFFF, what);
   endtask
 
+  // FULL DESCRIPTOR QUEUE
+  // Blocks come newest first, so each one pairs with a different entry of a full queue.
+  task automatic fill_descriptor_queue();
+    int         serials [32];
+    logic [7:0] tags [32];
+    int         taken;
+
+    taken = descs_taken;
+    for (int i = 0; i < 32; i++) begin
+      tags[i]    = free_tag();
+      serials[i] = queue_descriptor(i % cases.size(), tags[i], ALLOW_CASE, FAR_UNITS);
+    end
+    wait_accepted(serials[31]);
+    wait_cycles(4);
+    if (desc_ready !== 1'b0)
+      fail("desc_ready high with 32 descriptors waiting");
+    for (int i = 31; i >= 0; i--)
+      queue_block(i % cases.size(), tags[i], serials[i]);
+    wait_results();
+    if (descs_taken - taken != 32)
+      fail($sformatf("%0d of 32 descriptors taken", descs_taken - taken));
+    expect_status(3'b000, "STATUS after blocks for a full descriptor queue");
+  endtask
+
   // BASIC
   task automatic test_basic();
     bit sizes [int];
@@ -1053,6 +1081,7 @@ module rathlin_pdec_tb;
 
     send_all(1);
     wait_results();
+    fill_descriptor_queue();
     check_quiet_registers("after the basic cases");
     expect_status(3'b000, "STATUS with no discard or expiry");
     check_time_register();
@@ -1121,6 +1150,47 @@ module rathlin_pdec_tb;
     send_all();
     wait_results();
     check_quiet_registers("after the r2 cases");
+    rewrite_presets_under_traffic(size_k);
+  endtask
+
+  // PRESET ROWS WRITTEN UNDER TRAFFIC
+  // The preset rows of the r2 sizes are spoiled while idle, then written again while K = 36
+  // candidates keep the CRC table busy with their row scans. A write that is acknowledged
+  // before it reaches the SRAM can be steered to the next CRC_ROW and leave a spoiled row.
+  task automatic rewrite_presets_under_traffic(int size_k [int]);
+    int r2_count;
+    int background;
+
+    r2_count = cases.size();
+    load_group("basic");
+    background = -1;
+    for (int i = r2_count; i < cases.size(); i++)
+      if (cases[i].k == 36 && background < 0)
+        background = i;
+    if (background < 0 || size_k.exists(int'(cases[background].desc[21:16]))) begin
+      fail("no K = 36 case of a size that r2 does not use");
+      return;
+    end
+    load_tables({background});
+
+    for (int round = 0; round < 2; round++) begin
+      foreach (size_k[size]) begin
+        reg_write(REG_CRC_ROW, 32'(164 + size));
+        reg_write(REG_CRC_DATA, crc_table[164 + size] ^ 32'h0000_FFFF);
+      end
+      for (int i = 0; i < 12; i++)
+        void'(send_case(background));
+      wait_until_results(results_total + 1);
+      foreach (size_k[size]) begin
+        reg_write(REG_CRC_ROW, 32'(164 + size));
+        reg_write(REG_CRC_DATA, crc_table[164 + size]);
+        crc_last_written = crc_table[164 + size];
+      end
+      wait_results();
+      send_all(0, r2_count - 1);
+      wait_results();
+    end
+    check_quiet_registers("after presets written under traffic");
   endtask
 
   // NOISE
@@ -1211,6 +1281,55 @@ module rathlin_pdec_tb;
     expect_status(3'b000, "STATUS after every drop");
     check_time_register();
     check_quiet_registers("after the deadline cases");
+
+    // pre-decoder metrics of every group
+    load_group("r1");
+    load_group("r2");
+    load_group("noise");
+    load_group("workload");
+    load_group("predecoder");
+    load_tables();
+    sweep_pre_metrics(0, cases.size() - 1);
+    drop_long_beside_decodes();
+    expect_status(3'b000, "STATUS after the metric sweep");
+  endtask
+
+  // N = 512 DROPS BESIDE FULL DECODES
+  // Each N = 512 survivor is pre-decoded while the full decoder works on a shorter code, so
+  // that the pre-decoder meets waits at the candidate buffer and the tables.
+  task automatic drop_long_beside_decodes();
+    int shorter [$];
+    int next;
+
+    foreach (cases[i])
+      if (cases[i].n != 512 && cases[i].status != ST_STOPPED)
+        shorter.push_back(i);
+    next = 0;
+    reg_write(REG_DEC_TIME, 32'h00FF_0101);
+    foreach (cases[i]) begin
+      if (cases[i].n != 512 || cases[i].status == ST_STOPPED)
+        continue;
+      void'(send_case(shorter[next % shorter.size()]));
+      void'(send_case(shorter[(next + 1) % shorter.size()]));
+      void'(send_case(i, ALLOW_DROPPED, 200));
+      next += 2;
+      wait_results();
+    end
+    reg_write(REG_DEC_TIME, DEC_TIME_RESET);
+  endtask
+
+  // PRE-DECODER METRICS
+  // With the longest DEC_TIME every survivor is dropped on arrival, so each result carries
+  // the pre-decoder metric. Candidates go one at a time so that PRE_METRIC can be read too.
+  task automatic sweep_pre_metrics(int first_case, int last_case);
+    reg_write(REG_DEC_TIME, 32'h00FF_FFFF);
+    for (int i = first_case; i <= last_case; i++) begin
+      void'(send_case(i, cases[i].status == ST_STOPPED ? ALLOW_CASE : ALLOW_DROPPED, 200));
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after %s case %0d", cases[i].group, cases[i].number));
+    end
+    reg_write(REG_DEC_TIME, DEC_TIME_RESET);
   endtask
 
   // BACK-PRESSURE
@@ -1248,7 +1367,54 @@ module rathlin_pdec_tb;
                      stall, longest_low, waiting_count()));
     end
     wait_results();
+    check_dispatch_order();
     check_quiet_registers("after back-pressure");
+  endtask
+
+  // DISPATCH ORDER
+  // With res_ready low the full decoder soon stalls, and the survivors of 16 blocks fill the
+  // survivor table. After the release, every dispatch takes the lowest metric left, so the
+  // results that follow the drain of the stalled pipeline come in metric order. Results in
+  // the first DRAIN_CYCLES after the release are skipped, because the candidate in the full
+  // decoder (up to 1,900 cycles) and those behind it were dispatched before the release.
+  localparam int DRAIN_CYCLES = 4000;
+
+  task automatic check_dispatch_order();
+    int     first;
+    longint released;
+    int     last_metric;
+    int     checked;
+
+    llr_gap_percent   = 0;
+    desc_gap_percent  = 0;
+    res_ready_percent = 100;
+    res_hold_low      = 1'b1;
+    first = result_cases.size();
+    for (int i = 0; i < 16; i++)
+      void'(send_case(i % cases.size()));
+    while (!drained())
+      @(posedge clk_core);
+    wait_cycles(16 * 1300);
+
+    res_hold_low = 1'b0;
+    released     = core_cycle;
+    wait_results();
+    last_metric = -1;
+    checked     = 0;
+    for (int r = first; r < result_cases.size(); r++) begin
+      int metric;
+      if (result_cases[r] < 0 || result_at[r] - released <= DRAIN_CYCLES)
+        continue;
+      metric = int'(cases[result_cases[r]].pre_metric);
+      if (metric < last_metric)
+        fail($sformatf("survivor of metric %0d dispatched after one of metric %0d", metric, last_metric));
+      last_metric = metric;
+      checked++;
+    end
+    info($sformatf("%0d of %0d results after the release were checked for metric order",
+                   checked, result_cases.size() - first));
+    if (checked < 4)
+      fail($sformatf("only %0d results after the release were late enough to check", checked));
   endtask
 
   // CORE RESET
@@ -1510,7 +1676,51 @@ module rathlin_pdec_tb;
       void'(send_case(i));
     wait_results();
     reg_expect(REG_ID, ID_VALUE, '1, "ID after the resets");
+    check_reg_reset_entry();
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a reset with reg_ack high");
     check_quiet_registers("after the port resets");
+  endtask
+
+  // REGISTER RESET ENTRY
+  // The host holds reg_req high after reg_ack rises, so reg_ack may fall only when the
+  // register reset takes effect, at the second clk_reg edge after rst_reg_n falls.
+  task automatic check_reg_reset_entry();
+    int waited;
+
+    @(posedge clk_reg);
+    reg_wr    <= 1'b0;
+    reg_addr  <= REG_ID;
+    reg_req   <= 1'b1;
+    host_open  = 1'b1;
+    accesses++;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 200) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("no reg_ack for a read held open");
+    repeat (3) @(posedge clk_reg);
+    if (reg_ack !== 1'b1)
+      fail("reg_ack fell while reg_req was still high");
+
+    #(reg_period * 0.3);
+    rst_reg_n = 1'b0;
+    @(posedge clk_reg);
+    #(reg_period * 0.1);
+    if (reg_ack !== 1'b1)
+      fail("reg_ack fell at the first clk_reg edge after rst_reg_n fell, before the reset took effect");
+    @(posedge clk_reg);
+    #(reg_period * 0.1);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack still high after the second clk_reg edge of a register reset");
+
+    reg_req <= 1'b0;
+    repeat (4) @(posedge clk_reg);
+    #(reg_period * 0.3);
+    rst_reg_n = 1'b1;
+    host_open = 1'b0;
+    wait_reg_live();
   endtask
 
   // DISCARDS
