@@ -32,6 +32,10 @@ run_synth = RESULTS_DIR=$(RESULTS) DESIGN_TOP=$(DESIGN) DEC_PES=$(DEC_PES) SYNTH
 # $(1) is the stage script, $(2) the log's name.
 run_layout = $(FLOW_ENV) $(PNR_TOOL) -threads $(THREADS) -no_init -exit $(1) > $(LOGS)/$(2).log 2>&1
 
+# Detailed routing takes most of the run and gets more threads.
+ROUTE_THREADS := 8
+run_route = $(FLOW_ENV) $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_init -exit $(1) > $(LOGS)/$(2).log 2>&1
+
 # Placed stages are also kept as DEF, which the open tools and sign-off read.
 run_write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_TOOL) -threads $(THREADS) -no_init -exit tools/write_def.tcl \
   > $(LOGS)/$(notdir $(2)).log 2>&1
