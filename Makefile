@@ -18,10 +18,12 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # LAYOUT STAGES
 FLOW_DIR := flow
-STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl global_place.tcl detail_place.tcl)
+STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl global_place.tcl detail_place.tcl \
+  cts.tcl global_route.tcl detail_route.tcl finish.tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard $(FLOW_DIR)/*.tcl)))
 CORE_UTILIZATION := 48
 
@@ -46,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn gplace dplace place equiv early bench checks check-floorplan ci clean
+.PHONY: all synth floorplan pdn gplace dplace place cts groute droute finish gds route equiv early bench function-checks signoff checks check-floorplan ci clean
 
 all: place equiv
 
@@ -79,6 +81,45 @@ dplace: gplace
 
 place: dplace
 
+cts: dplace
+	$(call stage,cts,$(RESULTS)/5_dplace.odb $(FLOW_DIR)/cts.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(RESULTS)/6_1_cts.odb,\
+	  $(call run_layout,$(FLOW_DIR)/cts.tcl,6_1_cts))
+
+groute: cts
+	$(call stage,groute,$(RESULTS)/6_1_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(RESULTS)/6_2_groute.odb,\
+	  $(call run_layout,$(FLOW_DIR)/global_route.tcl,6_2_groute))
+
+droute: groute
+	$(call stage,droute,$(RESULTS)/6_2_groute.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION) $(ROUTE_THREADS)',$(RESULTS)/6_3_droute.odb,\
+	  $(call run_route,$(FLOW_DIR)/detail_route.tcl,6_3_droute))
+
+finish: droute
+	$(call stage,finish,$(RESULTS)/6_3_droute.odb $(FLOW_DIR)/finish.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION)',$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v,\
+	  $(call run_layout,$(FLOW_DIR)/finish.tcl,6_final))
+
+# GDS
+# The cells' GDS is merged under the routed DEF as the stock flow does it. Its
+# technology file names the LEFs relative to the DEF's folder, so it is written
+# there. The kit has no GDS for the SRAMs, which stay empty cells.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LAYOUT_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: finish
+	$(call stage,gds,$(RESULTS)/6_final.def,'$(shell klayout -v)',$(RESULTS)/6_final.gds,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(RESULTS)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(RESULTS); \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(RESULTS)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/6_final.gds \
+	    -rd tech_file=$(RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1)
+
+route: gds
+
 # CHECKS
 # Both modes' constraints against the globally placed layout: no unconstrained
 # endpoint, no query that matches nothing, macros legal, every supply pin tied.
@@ -109,6 +150,17 @@ early: gplace
 bench:
 	$(run_signoff) --only lock,design,bench
 
+# The bench, its coverage and its mutants need only the sources, so CI runs
+# them beside the layout in a folder of their own.
+function-checks:
+	$(run_signoff) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The whole sign-off of the routed block, then the project's own checks on it.
+signoff: route
+	$(run_signoff); status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final; own=$$?; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+
 # CI
 # Every step runs, so that one failure does not hide another, and the closing
 # line counts them. The early sign-off runs beside the equivalence check, since
@@ -119,17 +171,19 @@ check-floorplan: dplace
 ci:
 	@mkdir -p $(LOGS); passed=0; failed=0; \
 	tally() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else echo "ci: $$2 failed"; failed=$$((failed + 1)); fi; }; \
-	$(MAKE) --no-print-directory bench; tally $$? bench; \
+	$(MAKE) --no-print-directory function-checks > $(LOGS)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory place; placed=$$?; tally $$placed place; \
 	if [ $$placed -eq 0 ]; then \
 	  $(MAKE) --no-print-directory checks; tally $$? checks; \
 	  $(MAKE) --no-print-directory early > $(LOGS)/ci_early.log 2>&1 & early=$$!; \
 	  $(MAKE) --no-print-directory equiv; tally $$? equiv; \
-	  wait $$early; status=$$?; cat $(LOGS)/ci_early.log; tally $$status early; \
 	  $(MAKE) --no-print-directory check-floorplan; tally $$? check-floorplan; \
+	  $(MAKE) --no-print-directory check-scan CHECK_STAGE=5_dplace; tally $$? check-scan; \
+	  wait $$early; status=$$?; cat $(LOGS)/ci_early.log; tally $$status early; \
 	else \
-	  echo "ci: checks, equiv, early and check-floorplan need the placement"; failed=$$((failed + 4)); \
+	  echo "ci: checks, equiv, check-floorplan, check-scan and early need the placement"; failed=$$((failed + 5)); \
 	fi; \
+	wait $$function; status=$$?; cat $(LOGS)/ci_function.log; tally $$status function-checks; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

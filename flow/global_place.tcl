@@ -25,12 +25,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # ELECTRICAL REPAIR
 # The functional constraints hold scan_en and test_mode by case analysis, and
-# repair leaves such nets unbuffered. Both fan out to every scan flop or
-# synchronizer, so they are released for the repair and held again after it.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# repair leaves such nets unbuffered. test_mode fans out to the synchronizers,
+# so it is released for the repair and held again after it. scan_en stays held
+# and gets a tree of its own.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports test_mode]
+source [file dirname [info script]]/scan_enable_tree.tcl
 global_connect
 report_design_area
 
