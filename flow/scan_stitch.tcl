@@ -116,6 +116,37 @@ proc port_net {name} {
   return $bterm
 }
 
+proc remove_tie_tree {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach cell $drivers {
+    set master [[$cell getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      error "scan: a scan output is driven by $master [$cell getName]"
+    }
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $cell
+    foreach input $inputs {
+      remove_tie_tree $input
+    }
+  }
+}
+
 set index 0
 foreach chain $chains {
   set chain [move_sync_off_end $chain]
@@ -140,9 +171,16 @@ foreach chain $chains {
       $qn connect $previous
     }
   }
+  # The RTL ties the scan outputs low. Remove the tie, with the port buffer
+  # that synthesis put behind it, or the netlist names the old net after the
+  # port and gives the port two drivers.
   set scan_out [port_net "scan_out\[$index\]"]
+  set tied_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  if {$tied_net ne "NULL" && $tied_net ne $previous} {
+    remove_tie_tree $tied_net
+  }
   puts "scan: chain $index [llength $chain] flops"
   incr index
 }
