@@ -39,6 +39,15 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "outside pins, each synchronized in two stages on its own clock"
 
+# In shift mode test_mode routes each raw reset around its synchronizer to
+# every flop of its domain. The tester holds both resets inactive while it
+# shifts, so nothing crosses there.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, where both resets are held inactive"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.core_req", "u_regs.xreg_ack"]
@@ -48,6 +57,12 @@ reason = "four-phase register handshake, request and acknowledge levels"
 scheme = "qualified"
 from = ["u_reg_port.core_wr", "u_reg_port.core_addr", "u_reg_port.core_wdata", "u_regs.xreg_rdata"]
 reason = "held while the request or acknowledge is in flight"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 63:54 are not used by the interface"
 
 # SCAN
 [[inserted]]

@@ -25,7 +25,9 @@ rtl/sram_64x256.sv
 rtl/sync_cell.sv
 rtl/tables.sv
 rtl/traceback.sv
+sim/AO22x1_ASAP7_75t_R.sv
 sim/ICGx2_ASAP7_75t_L.sv
+sim/INVx1_ASAP7_75t_R.sv
 sim/fakeram7_256x32.sv
 sim/fakeram7_64x256.sv
 sim/fakeram_256x128.sv
