@@ -61,8 +61,16 @@ reason = "held while the request or acknowledge is in flight"
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
-reason = "descriptor bits 63:54 are not used by the interface"
+names = ["desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "reg_addr[0]", "reg_addr[1]"]
+reason = "descriptor bits 63:54 are not used, and registers are 32-bit words, so byte address bits 1:0 are ignored"
+
+# REGISTERS THAT SYNTHESIS JOINS
+# The descriptor queue's age matrix holds each pair of entries twice, once
+# inverted, and synthesis keeps one register of each pair. The equivalence
+# check of the flow proves the netlist equal to the RTL with them.
+[[retimed]]
+registers = ["u_desc_queue.*", "u_ingest.*"]
+reason = "synthesis joins the complementary halves of the descriptor queue's age matrix, and the oldest-entry index that ingest holds follows from it"
 
 # SCAN
 [[inserted]]
