@@ -72,8 +72,8 @@ of results.
      - serious
      - ``func`` holds ``scan_en`` and ``test_mode`` at 0; ``shift`` holds only
        ``test_mode`` at 1 and times ``scan_en``
-     - early sign-off of both modes in CI; shift hold in the first whole
-       sign-off run
+     - early sign-off of both modes in CI; shift hold +31.8 ps at SS in
+       the first whole sign-off run (``runs/signoff_first.rst``)
    * - R8
      - ready outputs taken from registers that clear three cycles into the
        reset accept beats while the logic is in reset
@@ -90,7 +90,7 @@ of results.
        modules where the late changes land, recounted after the tree and
        after hold repair
      - the floorplan check in CI on the placed block; the spare recount on
-       the routed block
+       the routed block, 2.93% (``runs/signoff_first.rst``)
    * - R10
      - a 10-bit comparator built from spares takes about 600 ps at the slow
        corner, against the 250 ps reserved on the stop decision
@@ -106,11 +106,13 @@ of results.
      - serious
      - no macro is turned: every macro is R0 or MY in two columns
      - the floorplan check in CI (orientation, supply pins), then the
-       sign-off macro and grid checks
+       sign-off macro and grid checks, which pass
+       (``runs/signoff_first.rst``)
    * - R12
      - soft blockages 25 um deep on both sides of the 67 um channel leave
        1,591 um2 for the 1,650 um2 of crossbar and PEs
      - moderate
      - soft blockages only between macros; channels get a partial blockage
        (density cap of about 60%)
-     - the first placement's density and congestion maps in its run record
+     - the first placement's congestion figures and picture
+       (``runs/placement_trial.rst``)

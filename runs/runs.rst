@@ -54,3 +54,21 @@ and placement parasitics. The record column names the run's record.
      - not run
      - 15,063
      - ``placement_trial.rst``
+   * - first routed layout (commit 1216cfb)
+     - GDS
+     - +146.7 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 3,666 (M7.W.5)
+     - 15,777
+     - ``route_first.rst``, ``signoff_first.rst``
+   * - layout with the reset bypass and stitch fixes
+     - GDS
+     - +45.7 (router)
+     - 0
+     - +6.5 (router, FF)
+     - 0
+     - not run
+     -
+     - ``signoff_first.rst``
