@@ -96,8 +96,13 @@ Fixes that followed
 
 A run of ``--only structure,crossings,rtl`` on the layout rebuilt with these
 fixes passed crossings (8 of 9, the pending row aside) and structure but for
-``reg_addr[1:0]``, which is now listed. Its RTL check had not ended when this
-record was written.
+``reg_addr[1:0]``, which is now listed, and passed the RTL check (7 of 8,
+the pending row aside)::
+
+    FAIL  crossings    8 of 9 items passed, 238 s
+            fail pending/*: nothing fails under the pending row rathlin_pdec:crossings: remove the row
+    FAIL  rtl          7 of 8 items passed, 2207 s
+            fail pending/*: nothing fails under the pending row rathlin_pdec:rtl: remove the row
 
 Left open
 ---------
