@@ -112,5 +112,7 @@ Left open
   each stack, or a via rule that draws them.
 - Clock slew: the pre-decoder's penalty registers sit behind its clock gate
   on long leaves. The tree needs a slew bound on the leaves behind gates.
-- IR drop and the router's checker: to be run in the next whole run, alone
-  on the machine.
+- IR drop and the router's checker: a run of ``--only ir,routing`` alone on
+  the machine logged a worst drop of 8.54 mV (1.22%) on VDD at the typical
+  corner, and had not reached VSS or ended the router's checker when the
+  session closed. Both go into the next whole run.
