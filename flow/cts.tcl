@@ -34,8 +34,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_buffer BUFx4_ASAP7_75t_SL -max_skew 40 -no_inverters
 
 # SRAM CLOCK PINS ON THE LEAVES
-# Each SRAM joins the leaf net nearest its clock pin under the net that
-# clocked it before, so a gated SRAM stays behind its own gate.
+# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the
+# leaf buffer nearest its clock pin under the net that clocked it before, so a
+# gated SRAM stays behind its own gate and is clocked at the leaves' level. Its
+# clock pin (25 fF, some sixty register clock pins) hung on a register leaf
+# took that leaf's slew past 60 ps at the typical corner.
 proc register_clock_pin {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
@@ -77,6 +80,9 @@ proc leaf_driver {net} {
   return ""
 }
 
+set db [ord::get_db]
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_leaf_count 0
 foreach item $sram_clocks {
   lassign $item pin root
   lassign [$pin getAvgXY] - px py
@@ -97,10 +103,31 @@ foreach item $sram_clocks {
   if {$best eq ""} {
     error "cts: no register leaf under [$root getName] for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_buffer [[leaf_driver $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set macro [$pin getInst]
+  set index [incr sram_leaf_count]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # The buffer stands 2 um out from the macro's edge, level with the pin;
+  # detailed placement makes it legal.
+  set box [$macro getBBox]
+  set offset [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$px < ([$box xMin] + [$box xMax]) / 2} {
+    set bx [expr {[$box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+  } else {
+    set bx [expr {[$box xMax] + $offset}]
+  }
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on clkbuf_sram_%d, fed from %s beside %s, %.1f um from the pin" [$macro getName] $index \
+    [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # PORT BUDGETS BEHIND THE TREE
 # The port delays count from the registers' mean arrival, which only exists

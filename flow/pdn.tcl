@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M7 carries no supply. Each M8 strap lies over an M6 stripe of its own net,
 # and single-cut stacks every 2.7 um join them. One array along the whole
-# overlap would leave an M7 bar across the block under every strap. The M8 to
-# M9 cut pitch keeps V8 within its spacing rule.
-add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 2.7}
+# overlap would leave an M7 bar across the block under every strap. The wide
+# power via rule is barred: its M7 landing is a 288 x 32 nm bar, which breaks
+# the deck's 44 nm vertical width of M7. With the default rule each stack
+# stands on a 32 x 70 nm M7 bar, which meets M7's width and minimum area. The
+# M8 to M9 cut pitch keeps V8 within its spacing rule.
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 2.7} \
+  -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID

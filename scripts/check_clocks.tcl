@@ -79,7 +79,12 @@ set_wire_values
 set clock_net [$block findNet clk_core]
 if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   set parasitics "extracted"
+  # The timer reads the extraction only through a SPEF.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [file dirname $input] checks clocks.spef]
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   set parasitics "estimated from placement"
   estimate_parasitics -placement
