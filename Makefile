@@ -23,7 +23,7 @@ include scripts/checks.mk
 # LAYOUT STAGES
 FLOW_DIR := flow
 STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl global_place.tcl detail_place.tcl \
-  cts.tcl global_route.tcl detail_route.tcl finish.tcl)
+  cts.tcl global_route.tcl detail_route.tcl hold_eco.tcl finish.tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard $(FLOW_DIR)/*.tcl)))
 CORE_UTILIZATION := 48
 
@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn gplace dplace place cts groute droute finish gds route equiv early bench function-checks signoff checks check-floorplan ci clean
+.PHONY: all synth floorplan pdn gplace dplace place cts groute droute heco finish gds route picture equiv early bench function-checks signoff checks check-floorplan ci clean
 
 all: place equiv
 
@@ -96,8 +96,14 @@ droute: groute
 	  '$(PNR_VERSION) $(ROUTE_THREADS)',$(RESULTS)/6_3_droute.odb,\
 	  $(call run_route,$(FLOW_DIR)/detail_route.tcl,6_3_droute))
 
-finish: droute
-	$(call stage,finish,$(RESULTS)/6_3_droute.odb $(FLOW_DIR)/finish.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+# The last hold misses are repaired on extracted wires of the routed block.
+heco: droute
+	$(call stage,heco,$(RESULTS)/6_3_droute.odb $(FLOW_DIR)/hold_eco.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION) $(ROUTE_THREADS)',$(RESULTS)/6_4_hold_eco.odb,\
+	  $(call run_route,$(FLOW_DIR)/hold_eco.tcl,6_4_hold_eco))
+
+finish: heco
+	$(call stage,finish,$(RESULTS)/6_4_hold_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_HELPERS) $(SDC_FILES),\
 	  '$(PNR_VERSION)',$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v,\
 	  $(call run_layout,$(FLOW_DIR)/finish.tcl,6_final))
 
@@ -119,6 +125,11 @@ gds: finish
 	    -rd tech_file=$(RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1)
 
 route: gds
+
+# A picture of the routed block, for the run records.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+picture: gds
+	$(KLAYOUT_PYTHON) scripts/draw_layout.py $(RESULTS)/6_final.gds $(RESULTS)/reports/routed.png 900
 
 # CHECKS
 # Both modes' constraints against the globally placed layout: no unconstrained

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
-load_stage_corners $results_dir/6_3_droute.odb
+load_stage_corners $results_dir/6_4_hold_eco.odb
 set_propagated_clock [all_clocks]
 
 # FILL
