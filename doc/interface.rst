@@ -260,7 +260,8 @@ one result.
      - full-decoder path 0's metric
    * - 2
      - STOPPED
-     - every pre-decoder path failed a distributed-CRC check
+     - every pre-decoder path failed a distributed-CRC check, or in B1 the
+       metric stop fired
      - pre-decoder path 0's metric
    * - 3
      - DROPPED
@@ -307,12 +308,14 @@ writes, and are acknowledged like any other.
      - W1C
      - 0
      - bit 0: a block was discarded. Bit 1: a descriptor expired. Bit 2:
-       reserved for the deadline flag, reads 0. Bits 31:3 read 0
+       a candidate was dropped at its deadline (B1 only, the base reads
+       0). Bits 31:3 read 0
    * - 0x008
      - STOP_THRESHOLD
      - RW
      - 0x3FF
-     - bits 9:0, pre-decoder metric threshold, stored and not used
+     - bits 9:0, pre-decoder metric threshold. The base stores it and
+       ignores it, and B1 stops on it
    * - 0x00C
      - DEC_TIME
      - RW
@@ -367,6 +370,28 @@ writes, and are acknowledged like any other.
 
 The register access is acknowledged after a table write has reached its
 SRAM, so a later read of any register sees the write's effect.
+
+B1 stepping
+-----------
+
+The B1 stepping is the same RTL built with the define ``RATHLIN_B1``. It
+adds two rules and changes nothing else.
+
+- Metric stop. After a parity bit, the pre-decoder also stops the candidate
+  when PRE_METRIC, as it stood before that bit's decision, is greater than
+  STOP_THRESHOLD. PRE_METRIC then holds path 0's metric after every earlier
+  information bit and rate-0 node. The stop is decided in the same cycle as
+  a distributed-CRC stop at that bit, and the result is the same STOPPED
+  result, with path 0's metric after the decision. The comparison is
+  registered every core cycle, so a write to STOP_THRESHOLD takes effect
+  one cycle later than the other registers, and firmware should write it
+  while the pre-decoder is idle. The reset value 0x3FF never stops a
+  candidate, because the metric saturates at 1023.
+- Deadline flag. STATUS bit 2 is set in the cycle after the scheduler drops
+  a candidate at its deadline. That is the first cycle in which the DROPPED
+  result can be valid at the result port. The bit stays set until a write
+  with bit 2 at 1 is taken or a core reset, and a drop in the cycle of such
+  a write leaves it set, as for bits 0 and 1.
 
 Time base
 ---------

@@ -168,6 +168,9 @@ Ends of a decode
   decision, and that rate-0 nodes after the last decision can change the
   order, so the metric reported is that of the path in slot 0, not the
   smallest.
+- Pre-decoder in B1: the candidate also stops after a parity bit when path
+  0's metric before that bit's decision is greater than STOP_THRESHOLD.
+  The stop and its metric are those of the rule above.
 - Full decoder: at the end, the result is the active path with ``S = 0`` that
   has the lowest (metric, path). Its information bits, in ``u`` order, are
   ``c'_i``, and ``c_k = c'_i`` with ``k = v_i - (164 - K)``. The payload is

@@ -288,6 +288,20 @@ GROUPS = {
 }
 
 
+# B1 metric stop: candidates as above, each sent at several STOP_THRESHOLD values. The
+# values come from the better metric before each parity step of the base decode: its
+# first value and one below it, its largest value, and the reset value.
+METRIC_STOP = [
+    (36, 108, 0.0, 6000, 0x3101, None, False, 'decoded'),
+    (100, 216, 0.0, 6030, 0x3104, None, False, 'decoded'),
+    (164, 864, -3.0, 6060, 0x3107, None, False, 'decoded'),
+    (60, 216, -5.5, 6070, 0x3108, None, False, 'stopped'),
+    (100, 216, 20.0, 9100, 0x3109, None, True, 'stopped'),
+    (40, 144, 20.0, 9101, 0x310A, None, True, 'stopped'),
+]
+THRESHOLD_RESET = 0x3FF
+
+
 def make_case(tables, entry, seed):
     k, e, snr, _, rnti, payload_seed, noise_only, want, *rest = entry
     extra = rest[0] if rest else ()
@@ -320,7 +334,38 @@ def make_groups(tables, limit):
             case['result'] = result
             cases.append(case)
         groups[name] = cases
+    groups['metric_stop'] = make_metric_stop(tables, limit)
     return groups
+
+
+def stop_thresholds(result):
+    before = [metric for metric, _ in result['parity_steps']]
+    chosen = [THRESHOLD_RESET, max(before), before[0], before[0] - 1]
+    return sorted({t for t in chosen if 0 <= t <= THRESHOLD_RESET}, reverse=True)
+
+
+def make_metric_stop(tables, limit):
+    crc_tab = tables.crc_table()
+    entries = []
+    for number, entry in enumerate(METRIC_STOP):
+        first_seed = entry[3]
+        for seed in range(first_seed, first_seed + limit):
+            case = make_case(tables, entry, seed)
+            result = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab)
+            if outcome(case, result) == case['want']:
+                break
+        else:
+            raise RuntimeError(f"metric_stop case {number}: no seed gives {case['want']}")
+        for threshold in stop_thresholds(result):
+            stepped = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab,
+                                             stop_threshold=threshold)
+            entries.append(dict(case, result=result, b1=stepped, threshold=threshold))
+
+    stopped = {e['threshold'] for e in entries if e['b1']['metric_stop']}
+    assert len(stopped) >= 3, 'the metric rule stops candidates at fewer than three thresholds'
+    assert any(not e['b1']['metric_stop'] and e['threshold'] != THRESHOLD_RESET for e in entries), \
+        'every threshold below the reset value stops its candidate'
+    return entries
 
 
 # FILES
@@ -335,6 +380,10 @@ def group_lines(cases):
         desc = case['desc']
         result = case['result']
         descriptor = model.pack_descriptor(number % 256, desc['code'], desc['map_idx'], desc['size_idx'], desc['rnti'])
+        if 'b1' in case:
+            stepped = case['b1']
+            descriptor |= ((case['threshold'] | (1 << 15) | (stepped['status'] << 16)
+                            | (stepped['metric'] << 32) | (stepped['pre_metric'] << 48)) << 64)
         payload_ok = int(result['status'] == model.DECODED and result['payload'] == case['sent'])
         expect = (result['status'] | (result['metric'] << 16) | (result['pre_metric'] << 32)
                   | (case['n'] << 48) | (case['k'] << 64) | (case['e'] << 80)
@@ -376,9 +425,14 @@ def summary(tables, groups):
             result = case['result']
             label = outcome(case, result)
             counts[label] = counts.get(label, 0) + 1
+            stepped = ''
+            if 'b1' in case:
+                b1 = case['b1']
+                stepped = (f" B1 threshold={case['threshold']} {model.STATUS_NAMES[b1['status']]}"
+                           f"{' on metric' if b1['metric_stop'] else ''} pre={b1['pre_metric']}")
             print(f"{name:8s} {number:2d} K={case['k']:3d} N={case['n']:3d} E={case['e']:3d} "
                   f"{MODE_NAMES[case['mode']]:10s} snr={case['snr']:5.1f} seed={case['seed']} "
-                  f"{label:12s} metric={result['metric']} pre={result['pre_metric']}")
+                  f"{label:12s} metric={result['metric']} pre={result['pre_metric']}{stepped}")
         print(f"{name}: {len(cases)} cases, " + ', '.join(f'{v} {k}' for k, v in sorted(counts.items())))
 
 
@@ -395,11 +449,15 @@ def check_files(cases_dir, expected_files):
     map_table = model.read_hex(cases_dir / 'map_table.hex')
     crc_tab = model.read_hex(cases_dir / 'crc_table.hex')
     for name in expected_files:
-        if name in ('map_table.hex', 'crc_table.hex'):
+        if name in ('map_table.hex', 'crc_table.hex') or not (cases_dir / name).exists():
             continue
         for number, case in enumerate(model.read_group(cases_dir / name)):
             result = model.decode_candidate(case['llr'], case['desc'], map_table, crc_tab)
             wrong = model.compare(case, result)
+            if 'b1' in case:
+                stepped = model.decode_candidate(case['llr'], case['desc'], map_table, crc_tab,
+                                                 stop_threshold=case['b1']['threshold'])
+                wrong += ['B1 ' + text for text in model.compare(model.b1_expectation(case), stepped)]
             if case['desc']['tag'] != number % 256:
                 wrong.append('tag')
             if wrong:

@@ -145,9 +145,10 @@ class ListDecoder:
         if self.trace is not None:
             self.trace.write(text + '\n')
 
-    def run(self, llr, stop_on_fail):
+    def run(self, llr, stop_on_fail, stop_threshold=None):
         llr = np.clip(np.asarray(llr, dtype=np.int32), -LLR_MAX, LLR_MAX)
         self.stop_on_fail = stop_on_fail
+        self.stop_threshold = stop_threshold
         self.alpha = [None] * (self.n + 1)
         self.left = [None] * (self.n + 1)
         self.alpha[0] = llr[np.newaxis, :]
@@ -158,6 +159,8 @@ class ListDecoder:
         self.info_index = 0
         self.stopped = False
         self.stop_bit = None
+        self.metric_stop = False
+        self.parity_steps = []
         self.log(f'{self.name}: N={len(llr)} K={len(self.crc_rows)} S0={self.syndrome[0]:06x}')
         try:
             self.node(0, 0)
@@ -212,6 +215,7 @@ class ListDecoder:
 
     def decide(self, depth, bit, penalty0, penalty1, kind, leaf_llr=None):
         active = len(self.metric)
+        better_before = int(self.metric[0])
         child_metric = np.empty(2 * active, dtype=np.int64)
         child_metric[0::2] = np.minimum(self.metric_max, self.metric + penalty0)
         child_metric[1::2] = np.minimum(self.metric_max, self.metric + penalty1)
@@ -253,9 +257,17 @@ class ListDecoder:
                          f'S={self.syndrome[r]:06x}{" failed" if self.failed[r] else ""}')
 
         self.info_index += 1
-        if parity and self.stop_on_fail and self.failed.all():
+        if not (parity and self.stop_on_fail):
+            return
+        self.parity_steps.append((better_before, int(self.metric[0])))
+
+        # B1 compares the better metric from before this decision
+        over = self.stop_threshold is not None and better_before > self.stop_threshold
+        if self.failed.all() or over:
             self.stop_bit = bit
-            self.log(f'  stop after u{bit}, every path failed, M0={self.metric[0]}')
+            self.metric_stop = not self.failed.all()
+            why = 'every path failed' if not self.metric_stop else f'M0 {better_before} above {self.stop_threshold}'
+            self.log(f'  stop after u{bit}, {why}, M0={self.metric[0]}')
             raise Stop
 
 
@@ -281,17 +293,19 @@ def payload_of(bits, rows, k):
     return payload
 
 
-def decode_candidate(llr, desc, map_table, crc_tab, trace=None, force_full=False):
+def decode_candidate(llr, desc, map_table, crc_tab, trace=None, force_full=False, stop_threshold=None):
     info, rows, preset, k = candidate_tables(desc, map_table, crc_tab)
     rnti = desc['rnti']
 
     pre = ListDecoder('pre-decoder', PRE_PATHS, PRE_METRIC_MAX, True, info, rows, preset, rnti, trace)
-    pre.run(llr, stop_on_fail=True)
+    pre.run(llr, stop_on_fail=True, stop_threshold=stop_threshold)
     result = {
         'k': k,
         'pre_stopped': pre.stopped,
         'pre_metric': int(pre.metric[0]),
         'pre_stop_bit': pre.stop_bit,
+        'metric_stop': pre.metric_stop,
+        'parity_steps': pre.parity_steps,
         'status': STOPPED,
         'payload': 0,
         'dec_metric': None,
@@ -348,6 +362,7 @@ def read_group(path):
             for j in range(16):
                 value = (beat >> (8 * j)) & 0xFF
                 llr.append(value - 256 if value >= 128 else value)
+        stepping = block[0] >> 64
         cases.append({
             'desc': desc,
             'status': field(expect, 0),
@@ -361,7 +376,21 @@ def read_group(path):
             'payload': block[2] | (block[3] << 128),
             'llr': np.array(llr, dtype=np.int32),
         })
+        if (stepping >> 15) & 1:
+            cases[-1]['b1'] = {
+                'threshold': stepping & 0x3FF,
+                'status': field(stepping, 16),
+                'metric': field(stepping, 32),
+                'pre_metric': field(stepping, 48),
+            }
     return cases
+
+
+# The B1 outcome of a case that carries one, with the payload it implies.
+def b1_expectation(case):
+    b1 = case['b1']
+    payload = case['payload'] if b1['status'] == DECODED else 0
+    return dict(case, status=b1['status'], metric=b1['metric'], pre_metric=b1['pre_metric'], payload=payload)
 
 
 def compare(case, result):
@@ -383,6 +412,7 @@ def main():
     parser.add_argument('--case', type=int)
     parser.add_argument('--trace', action='store_true')
     parser.add_argument('--full', action='store_true', help='run the full decoder after a stop too')
+    parser.add_argument('--b1', action='store_true', help='B1 metric stop at the threshold each case carries')
     parser.add_argument('--cases-dir', default=str(CASES_DIR))
     args = parser.parse_args()
     signal.signal(signal.SIGPIPE, signal.SIG_DFL)
@@ -396,8 +426,12 @@ def main():
     mismatches = 0
     for number in selected:
         case = cases[number]
+        threshold = None
+        if args.b1 and 'b1' in case:
+            threshold = case['b1']['threshold']
+            case = b1_expectation(case)
         trace = sys.stdout if args.trace else None
-        result = decode_candidate(case['llr'], case['desc'], map_table, crc_tab, trace, args.full)
+        result = decode_candidate(case['llr'], case['desc'], map_table, crc_tab, trace, args.full, threshold)
         wrong = compare(case, result)
         mismatches += bool(wrong)
         desc = case['desc']

@@ -1,7 +1,9 @@
 // Two-path list pre-decoder with rate-0 and repetition pruning and distributed-CRC early stop.
 module predecoder
   import pdec_pkg::*;
-(
+#(
+  parameter bit B1 = 1'b0                      // B1 stepping: metric stop
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -35,7 +37,7 @@ module predecoder
   input  logic [31:0]  crc_rdata,
 
   // REGISTERS
-  input  logic [9:0]   stop_threshold,   // held for the metric stop, not used here
+  input  logic [9:0]   stop_threshold,   // metric stop in B1, not used in the base
   output logic [9:0]   better_metric,
   output logic         busy,
 
@@ -679,11 +681,6 @@ module predecoder
   assign new_bit = {rank1[1] | rank1[3], rank0[1] | rank0[3]};
   assign info_update = l2_now && l2_info;
 
-  // Stop once both surviving children have failed a parity check.
-  assign stop_decision = l2_now && l2_parity
-                      && |(rank0 & (child_failed_q | child_inactive_q))
-                      && |(rank1 & (child_failed_q | child_inactive_q));
-
   // PATH STATE
   // Path 0 keeps the better metric in a register of its own, loaded straight from the
   // second loop cycle, so that a later threshold compare can read it without logic.
@@ -706,6 +703,26 @@ module predecoder
 
   assign metric = {other_metric_q, better_metric_q};
   assign better_metric = better_metric_q;
+
+  // STOP DECISION
+  // Stop once both surviving children have failed a parity check. B1 also stops at a
+  // parity step when the better metric is above the threshold. The compare is registered
+  // on the free-running clock, because a 10-bit ripple compare does not fit the cycle
+  // ahead of the stop decision. It stays exact because better_metric_q is loaded only
+  // at a level-2 step and l2_now is never high two cycles in a row.
+  logic metric_over_q;
+
+  if (B1) begin : g_metric_stop
+    always_ff @(posedge clk)
+      metric_over_q <= better_metric_q > stop_threshold;
+  end else begin : g_no_metric_stop
+    assign metric_over_q = 1'b0;
+  end
+
+  assign stop_decision = (l2_now && l2_parity
+                          && |(rank0 & (child_failed_q | child_inactive_q))
+                          && |(rank1 & (child_failed_q | child_inactive_q)))
+                      || (l2_now && l2_parity && metric_over_q);
 
   always_ff @(posedge gclk) begin
     if (starting) begin

@@ -43,6 +43,13 @@ module rathlin_pdec
   output logic [159:0] res_data
 );
 
+  // STEPPING
+`ifdef RATHLIN_B1
+  localparam bit B1 = 1'b1;
+`else
+  localparam bit B1 = 1'b0;
+`endif
+
   // RESETS
   logic core_rst_n;
   logic reg_rst_n;
@@ -112,7 +119,9 @@ module rathlin_pdec
   logic [31:0]  crc_wr_data;
   logic         crc_wr_done;
 
-  regs u_regs (
+  regs #(
+    .B1 (B1)
+  ) u_regs (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .xreg_req          (xreg_req),
@@ -342,7 +351,9 @@ module rathlin_pdec
   cand_t       surv_cand;
   logic [9:0]  surv_metric;
 
-  predecoder u_predecoder (
+  predecoder #(
+    .B1 (B1)
+  ) u_predecoder (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

@@ -3,6 +3,13 @@
 
 package pdec_tb_pkg;
 
+  // STEPPING
+`ifdef RATHLIN_B1
+  localparam bit B1 = 1'b1;
+`else
+  localparam bit B1 = 1'b0;
+`endif
+
   // REGISTERS
   localparam logic [15:0] REG_ID             = 16'h000;
   localparam logic [15:0] REG_STATUS         = 16'h004;
@@ -22,6 +29,9 @@ package pdec_tb_pkg;
   localparam logic [31:0] ID_VALUE             = 32'h5044_4543;
   localparam logic [31:0] STOP_THRESHOLD_RESET = 32'h0000_03FF;
   localparam logic [31:0] DEC_TIME_RESET       = 32'h0078_1E0F;
+
+  // STATUS BITS
+  localparam logic [31:0] STATUS_DEADLINE = 32'h4;
 
   // RESULT STATUS
   localparam int ST_DECODED  = 0;
@@ -57,6 +67,11 @@ package pdec_tb_pkg;
     int           rate_match;
     bit           transmitted;
     logic [139:0] payload;
+    bit           stepped;            // carries a B1 outcome at its own threshold
+    logic [9:0]   threshold;
+    int           b1_status;
+    logic [8:0]   b1_metric;
+    logic [9:0]   b1_pre_metric;
     int           beat_base;          // first beat in the bench's beat store
     string        group;
     int           number;

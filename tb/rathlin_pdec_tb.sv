@@ -136,6 +136,13 @@ module rathlin_pdec_tb;
       entry.group       = group;
       entry.number      = i;
 
+      // B1 outcome at the case's own threshold, in the upper half of the descriptor line
+      entry.stepped       = file_lines[line][79];
+      entry.threshold     = file_lines[line][73:64];
+      entry.b1_status     = int'(file_lines[line][95:80]);
+      entry.b1_metric     = file_lines[line][104:96];
+      entry.b1_pre_metric = file_lines[line][121:112];
+
       if (!(entry.n inside {128, 256, 512}) || code_to_n(entry.desc[9:8]) != entry.n)
         fail($sformatf("%s case %0d: N %0d against code %0d", group, i, entry.n, entry.desc[9:8]));
       if (entry.status > ST_STOPPED)
@@ -1195,18 +1202,22 @@ module rathlin_pdec_tb;
 
   // NOISE
   task automatic test_noise();
+    logic [31:0] threshold;
+
     load_group("noise");
     if (count_status(ST_CRC_FAIL) == 0 || count_status(ST_STOPPED) == 0)
       fail($sformatf("noise cases hold %0d CRC_FAIL and %0d STOPPED", count_status(ST_CRC_FAIL),
                      count_status(ST_STOPPED)));
     start_up();
 
-    // the threshold is stored and must not change any result
-    reg_write(REG_STOP_THRESHOLD, 32'd0);
+    // The threshold must change no result. B1 stops on it, so there it lies above every
+    // metric of these cases.
+    threshold = B1 ? 32'h0000_03FE : 32'd0;
+    reg_write(REG_STOP_THRESHOLD, threshold);
     load_tables();
     send_all();
     wait_results();
-    reg_expect(REG_STOP_THRESHOLD, 32'd0, 32'h3FF, "STOP_THRESHOLD after the noise cases");
+    reg_expect(REG_STOP_THRESHOLD, threshold, 32'h3FF, "STOP_THRESHOLD after the noise cases");
     check_quiet_registers("after the noise cases");
   endtask
 
@@ -1217,11 +1228,12 @@ module rathlin_pdec_tb;
   endtask
 
   task automatic test_deadline();
-    int any;
-    int expiring [3];
-    int short_case;
-    int mid_case;
-    int long_case;
+    int         any;
+    int         expiring [3];
+    int         short_case;
+    int         mid_case;
+    int         long_case;
+    logic [2:0] flag;               // STATUS after a drop
 
     load_group("basic");
     any       = find_case(512);
@@ -1232,6 +1244,7 @@ module rathlin_pdec_tb;
       fail("basic cases lack a survivor of every mother code");
       return;
     end
+    flag = B1 ? 3'b100 : 3'b000;
     start_up();
     load_tables({any, short_case, mid_case, long_case});
 
@@ -1260,10 +1273,17 @@ module rathlin_pdec_tb;
 
     // survivors too close to their deadline with the reset DEC_TIME
     send_one(short_case, ALLOW_DROPPED, 8);
+    expect_status(flag, "STATUS after a deadline drop");
     send_one(mid_case, ALLOW_DROPPED, 20);
     send_one(long_case, ALLOW_DROPPED, 40);
     send_one(long_case, ALLOW_CASE, 600);
-    expect_status(3'b000, "STATUS after deadline drops");
+    expect_status(flag, "STATUS after deadline drops and a decode");
+    reg_write(REG_STATUS, 32'd0);
+    expect_status(flag, "STATUS after writing 0");
+    reg_write(REG_STATUS, ~STATUS_DEADLINE);
+    expect_status(flag, "STATUS after writing ones to every bit but 2");
+    reg_write(REG_STATUS, STATUS_DEADLINE);
+    expect_status(3'b000, "STATUS after clearing bit 2");
 
     // each DEC_TIME field applies to its own mother code
     reg_write(REG_DEC_TIME, 32'h0000_C800);
@@ -1278,7 +1298,8 @@ module rathlin_pdec_tb;
     reg_write(REG_DEC_TIME, DEC_TIME_RESET);
     send_one(long_case, ALLOW_CASE, 600);
 
-    expect_status(3'b000, "STATUS after every drop");
+    expect_status(flag, "STATUS after every drop");
+    reg_write(REG_STATUS, STATUS_DEADLINE);
     check_time_register();
     check_quiet_registers("after the deadline cases");
 
@@ -1291,7 +1312,98 @@ module rathlin_pdec_tb;
     load_tables();
     sweep_pre_metrics(0, cases.size() - 1);
     drop_long_beside_decodes();
-    expect_status(3'b000, "STATUS after the metric sweep");
+    expect_status(flag, "STATUS after the metric sweep");
+
+    // the core reset clears the flag
+    core_reset_pulse(6);
+    wait_core_live();
+    expect_status(3'b000, "STATUS after a core reset");
+    if (B1)
+      check_flag_against_clear(short_case);
+  endtask
+
+  // DEADLINE FLAG AGAINST A CLEAR
+  // An N = 128 survivor is dropped on arrival, each time at the same distance from a
+  // clk_reg edge, and STATUS is read, or bit 2 cleared, a set number of clk_reg cycles
+  // later. A read and a write with the same offset reach the register in the same core
+  // cycle. Where the read misses the flag, the drop came in or after that cycle, so the
+  // clear must leave the flag set. Where the read sees it, the clear must leave it clear.
+  task automatic flag_trial(int index, int phase, int offset, bit clear, output bit flag,
+                            output longint result_cycles);
+    logic [31:0] value;
+    bit          done;
+    int          serial;
+    logic [7:0]  tag;
+    longint      start;
+
+    reg_write(REG_STATUS, STATUS_DEADLINE);
+    tag    = free_tag();
+    serial = queue_descriptor(index, tag, ALLOW_DROPPED, 200);
+    wait_accepted(serial);
+
+    // the block is queued a quarter cycle after a core edge, so the driver never races it
+    @(posedge clk_reg);
+    start = core_cycle;
+    value = '0;
+    fork
+      begin
+        repeat (phase) @(posedge clk_core);
+        #(core_period * 0.25);
+        queue_block(index, tag, serial);
+      end
+      if (offset >= 0) begin
+        repeat (offset) @(posedge clk_reg);
+        reg_access(clear, REG_STATUS, STATUS_DEADLINE, value, done, 1'b1, 1'b1);
+      end
+    join
+    if (offset >= 0 && !done)
+      fail($sformatf("phase %0d offset %0d: the STATUS access did not finish", phase, offset));
+    wait_results();
+    result_cycles = result_at[result_at.size() - 1] - start;
+    if (clear)
+      reg_read(REG_STATUS, value);
+    flag = value[2];
+  endtask
+
+  task automatic check_flag_against_clear(int index);
+    longint first_cycles;
+    longint cycles;
+    bit     seen;
+    bit     kept;
+    int     centre;
+    int     missed [4];
+    int     found [4];
+
+    reg_write(REG_DEC_TIME, 32'h00FF_FFFF);
+    flag_trial(index, 0, -1, 1'b0, seen, first_cycles);
+    centre = int'(first_cycles / 4) - 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      missed[phase] = 0;
+      found[phase]  = 0;
+      for (int offset = centre - 3; offset <= centre + 3; offset++) begin
+        flag_trial(index, phase, offset, 1'b0, seen, cycles);
+        if (cycles != first_cycles + phase)
+          fail($sformatf("phase %0d: the drop result came %0d cycles after the edge, not %0d",
+                         phase, cycles, first_cycles + phase));
+        flag_trial(index, phase, offset, 1'b1, kept, cycles);
+        if (seen == kept)
+          fail($sformatf("phase %0d offset %0d: a read %s the flag and a clear left it %s", phase, offset,
+                         seen ? "saw" : "missed", kept ? "set" : "clear"));
+        if (!seen && found[phase] > 0)
+          fail($sformatf("phase %0d offset %0d: a read missed the flag after an earlier one saw it", phase, offset));
+        if (seen)
+          found[phase]++;
+        else
+          missed[phase]++;
+      end
+      if (missed[phase] == 0 || found[phase] == 0)
+        fail($sformatf("phase %0d: the reads never met the drop (%0d missed, %0d saw the flag)",
+                       phase, missed[phase], found[phase]));
+      info($sformatf("flag against a clear, phase %0d: drop result %0d cycles after the edge, read sees the flag from offset %0d of %0d to %0d",
+                     phase, first_cycles + phase, centre - 3 + missed[phase], centre - 3, centre + 3));
+    end
+    reg_write(REG_DEC_TIME, DEC_TIME_RESET);
+    reg_write(REG_STATUS, STATUS_DEADLINE);
   endtask
 
   // N = 512 DROPS BESIDE FULL DECODES
@@ -1330,6 +1442,52 @@ module rathlin_pdec_tb;
                  $sformatf("PRE_METRIC after %s case %0d", cases[i].group, cases[i].number));
     end
     reg_write(REG_DEC_TIME, DEC_TIME_RESET);
+  endtask
+
+  // METRIC STOP
+  // Each case goes out alone at its own STOP_THRESHOLD. In B1 it must end as the model's
+  // B1 decode does, PRE_METRIC included, so a stop at another parity step shows. In the
+  // base every threshold must give the base result.
+  task automatic test_metric_stop();
+    bit thresholds [int];
+    int changed;
+    int unchanged;
+
+    load_group("metric_stop");
+    changed   = 0;
+    unchanged = 0;
+    foreach (cases[i]) begin
+      if (!cases[i].stepped)
+        fail($sformatf("metric_stop case %0d carries no B1 outcome", i));
+      thresholds[int'(cases[i].threshold)] = 1'b1;
+      if (cases[i].b1_status != cases[i].status || cases[i].b1_pre_metric != cases[i].pre_metric)
+        changed++;
+      else if (cases[i].threshold != STOP_THRESHOLD_RESET[9:0])
+        unchanged++;
+      if (B1) begin
+        cases[i].status     = cases[i].b1_status;
+        cases[i].metric     = cases[i].b1_metric;
+        cases[i].pre_metric = cases[i].b1_pre_metric;
+        if (cases[i].status != ST_DECODED)
+          cases[i].payload = '0;
+      end
+    end
+    if (thresholds.size() < 3 || changed == 0 || unchanged == 0)
+      fail($sformatf("metric_stop cases: %0d thresholds, %0d outcomes changed by the rule, %0d kept below the reset value",
+                     thresholds.size(), changed, unchanged));
+    info($sformatf("%0d thresholds, %0d outcomes changed by the B1 rule, %0d kept", thresholds.size(), changed, unchanged));
+    start_up();
+    load_tables();
+
+    foreach (cases[i]) begin
+      reg_write(REG_STOP_THRESHOLD, 32'(cases[i].threshold));
+      void'(send_case(i));
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after metric_stop case %0d at threshold %0d", i, cases[i].threshold));
+    end
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    check_quiet_registers("after the metric stop cases");
   endtask
 
   // BACK-PRESSURE
@@ -1433,6 +1591,7 @@ module rathlin_pdec_tb;
     load_tables({0, 1, 2, 3, long_case, mid_case});
 
     // traffic, then a reset in the middle of a block
+    // In B1 this threshold lies above every metric of the basic cases, so it stops none.
     reg_write(REG_STOP_THRESHOLD, 32'h0000_00AB);
     reg_write(REG_DEC_TIME, 32'h0040_5060);
     for (int i = 0; i < cases.size() && i < 4; i++)
@@ -1880,6 +2039,7 @@ module rathlin_pdec_tb;
       "r2_crc_table":     test_r2_crc_table();
       "noise":            test_noise();
       "deadline":         test_deadline();
+      "metric_stop":      test_metric_stop();
       "backpressure":     test_backpressure();
       "r5_core_reset":    test_r5_core_reset();
       "r6_reg_crossing":  test_r6_reg_crossing();

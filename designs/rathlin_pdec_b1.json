@@ -1,0 +1,116 @@
+{
+  "top": "rathlin_pdec",
+  "files": [
+    "rtl/pdec_pkg.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reg_port.sv",
+    "rtl/regs.sv",
+    "rtl/desc_queue.sv",
+    "rtl/ingest.sv",
+    "rtl/cand_buf.sv",
+    "rtl/tables.sv",
+    "rtl/pre_pe.sv",
+    "rtl/pre_node_type.sv",
+    "rtl/pre_penalty.sv",
+    "rtl/pre_psum.sv",
+    "rtl/pre_crc_fetch.sv",
+    "rtl/predecoder.sv",
+    "rtl/sched.sv",
+    "rtl/traceback.sv",
+    "rtl/decoder.sv",
+    "rtl/output_unit.sv",
+    "rtl/rathlin_pdec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "defines": [
+    "RATHLIN_B1"
+  ],
+  "bench": {
+    "top": "rathlin_pdec_tb",
+    "files": [
+      "tb/rathlin_pdec_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "defines": [
+      "RATHLIN_B1"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic",
+      "+test=r1_rate_matching",
+      "+test=r2_crc_table",
+      "+test=noise",
+      "+test=deadline",
+      "+test=backpressure",
+      "+test=r5_core_reset",
+      "+test=r6_reg_crossing",
+      "+test=r8_reset_ports",
+      "+test=discard",
+      "+test=workload",
+      "+test=metric_stop"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pdec_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rathlin_pdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decode_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The improved polar decoder method of physical downlink control channel (Liang, Microelectronics & Computer, 2021)",
+      "RAN1 contribution on polar code rate matching: shortening, puncturing and repetition",
+      "Survey of successive-cancellation decoder structures: pruning and multi-path decoders"
+    ]
+  }
+}
