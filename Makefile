@@ -163,8 +163,12 @@ bench:
 
 # The bench, its coverage and its mutants need only the sources, so CI runs
 # them beside the layout in a folder of their own.
+# B1's bench runs on its own RTL, the same files with the define RATHLIN_B1.
+B1_CONFIG := signoff/$(DESIGN)_b1.toml
 function-checks:
-	$(run_signoff) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(run_signoff) --only lock,design,bench,coverage,mutants --out build/signoff/function; status=$$?; \
+	signoff run $(B1_CONFIG) --only design,bench --out build/signoff/function_b1 || status=1; \
+	exit $$status
 
 # The whole sign-off of the routed block, then the project's own checks on it.
 signoff: route

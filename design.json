@@ -76,7 +76,8 @@
       "+test=r6_reg_crossing",
       "+test=r8_reset_ports",
       "+test=discard",
-      "+test=workload"
+      "+test=workload",
+      "+test=metric_stop"
     ]
   },
   "spec": "doc/spec.rst",
