@@ -72,8 +72,9 @@ of results.
      - serious
      - ``func`` holds ``scan_en`` and ``test_mode`` at 0; ``shift`` holds only
        ``test_mode`` at 1 and times ``scan_en``
-     - early sign-off of both modes in CI; shift hold +31.8 ps at SS in
-       the first whole sign-off run (``runs/signoff_first.rst``)
+     - early sign-off of both modes in CI; shift hold +23.4 ps at SS and
+       +11.4 ps at TT in the second whole sign-off run, where the only miss
+       at FF is a port path shared with func (``runs/signoff_second.rst``)
    * - R8
      - ready outputs taken from registers that clear three cycles into the
        reset accept beats while the logic is in reset
@@ -90,7 +91,8 @@ of results.
        modules where the late changes land, recounted after the tree and
        after hold repair
      - the floorplan check in CI on the placed block; the spare recount on
-       the routed block, 2.93% (``runs/signoff_first.rst``)
+       the routed block, 3.03% of 110,246 instances, every cell within
+       12.8 um of a module (``runs/signoff_second.rst``)
    * - R10
      - a 10-bit comparator built from spares takes about 600 ps at the slow
        corner, against the 250 ps reserved on the stop decision
@@ -107,7 +109,7 @@ of results.
      - no macro is turned: every macro is R0 or MY in two columns
      - the floorplan check in CI (orientation, supply pins), then the
        sign-off macro and grid checks, which pass
-       (``runs/signoff_first.rst``)
+       (``runs/signoff_second.rst``)
    * - R12
      - soft blockages 25 um deep on both sides of the 67 um channel leave
        1,591 um2 for the 1,650 um2 of crossbar and PEs

@@ -72,3 +72,12 @@ and placement parasitics. The record column names the run's record.
      - not run
      -
      - ``signoff_first.rst``
+   * - layout of commit 4e498c1 (grid via rule, SRAM leaf buffers)
+     - GDS
+     - +52.0 (sign-off)
+     - 0
+     - -3.3 (sign-off, FF)
+     - 0
+     - 0
+     - 15,308
+     - ``signoff_second.rst``

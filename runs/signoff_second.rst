@@ -129,3 +129,36 @@ spares on the routed block: 334 modules, 3.03% of 110,246 instances, every
 cell within 12.8 um of one (``make own-checks`` on this layout, which also
 passed Vt at 6.8% SLVT, utilization at 50.7%, clocks, the scan flush of 16 chains and
 the four-state reset check).
+
+After the hold repair
+---------------------
+
+The layout of commit ``d609865`` adds the hold repair on extracted wires
+(1,355 buffers, 66 cells resized, 2,675 nets rerouted, 0 router
+violations). ``signoff run --only slack,clocks,electrical`` on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Worst slack
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +52.0 ps
+     - +198.8 ps
+     - +244.7 ps
+   * - setup, shift
+     - +63.6 ps
+     - +239.6 ps
+     - +335.6 ps
+   * - hold, func and shift
+     - +46.7 ps
+     - +30.4 ps
+     - +10.2 ps
+
+Slack passed every item but the two pending hold rows, which had nothing
+left under them and are removed, and electrical passed 13 of 13. DRC, LVS,
+the router's checker and the other layout checks were not rerun on this
+layout.
