@@ -328,7 +328,9 @@ foreach net_name {VDD VSS} {
         if {[[$via getBottomLayer] getName] eq "M4"} {
           dict lappend via_x [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
         }
-      } elseif {[[$wire getTechLayer] getName] eq "M7"} {
+      } elseif {[[$wire getTechLayer] getName] eq "M7"
+                && max([$wire getDX], [$wire getDY]) > [$block getDbUnitsPerMicron]} {
+        # the M6 to M8 stacks stand on M7 bars of 70 nm, which are no strap
         fail "$net_name has a strap on M7, which is kept for signals"
         break
       }
