@@ -204,3 +204,6 @@ ci:
 
 clean:
 	rm -rf $(RESULTS)
+
+# B1 STEPPING
+include eco/b1.mk

@@ -5,7 +5,7 @@ design = "designs/rathlin_pdec_b1.json"
 # The synthesized netlist is the B1 RTL's own, which the changed layout is
 # proved equal to.
 [files]
-synth = "build/rathlin_pdec_b1/1_synth.v"
+synth = "build/rathlin_pdec_b1/synth/1_synth.v"
 def = "build/rathlin_pdec_b1/6_final.def"
 gds = "build/rathlin_pdec_b1/6_final.gds"
 
