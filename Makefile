@@ -23,7 +23,7 @@ include scripts/checks.mk
 # LAYOUT STAGES
 FLOW_DIR := flow
 STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl global_place.tcl detail_place.tcl \
-  cts.tcl global_route.tcl detail_route.tcl hold_eco.tcl finish.tcl)
+  cts.tcl global_route.tcl detail_route.tcl hold_eco.tcl finish.tcl views.tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard $(FLOW_DIR)/*.tcl)))
 CORE_UTILIZATION := 48
 
@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn gplace dplace place cts groute droute heco finish gds route picture equiv early bench function-checks signoff checks check-floorplan ci clean
+.PHONY: all synth floorplan pdn gplace dplace place cts groute droute heco finish gds route picture views equiv early bench function-checks signoff checks check-floorplan ci clean
 
 all: place equiv
 
@@ -125,6 +125,24 @@ gds: finish
 	    -rd tech_file=$(RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1)
 
 route: gds
+
+# HAND-OFF VIEWS
+# The abstract, a timing model a corner (each in a session of its own), the
+# functional constraints as the timer read them, the constraint sources of
+# both modes, the netlist, the SPEF and the GDS of a routed block, in its
+# views folder.
+VIEW_CORNERS := slow typical fast
+define make_views
+	@mkdir -p $(RESULTS)/views
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,$(FLOW_DIR)/views.tcl,views_$(corner)) &&) true
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(RESULTS)/views/
+	mkdir -p $(RESULTS)/views/constraints
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc $(RESULTS)/views/constraints/
+	ls -l $(RESULTS)/views
+endef
+
+views: gds
+	$(make_views)
 
 # A picture of the routed block, for the run records.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

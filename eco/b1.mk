@@ -12,7 +12,7 @@ XOR_CHECK ?= scripts/check_xor.py
 
 # The base's logs, stamps and results become the B1 folder's inside these
 # rules only. Private keeps the base stages that they wait for as they are.
-B1_TARGETS := b1 b1-eco b1-gds b1-spares b1-hints b1-equiv b1-xor
+B1_TARGETS := b1 b1-eco b1-gds b1-spares b1-hints b1-equiv b1-xor b1-views
 $(B1_TARGETS): private RESULTS := $(B1_RESULTS)
 $(B1_TARGETS): private LOGS := $(B1_RESULTS)/logs
 $(B1_TARGETS): private STAMPS := $(B1_RESULTS)/stamps
@@ -36,6 +36,10 @@ b1-gds: b1-eco
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B1_RESULTS)/6_final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(B1_RESULTS)/6_final.gds \
 	    -rd tech_file=$(B1_RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1)
+
+# HAND-OFF VIEWS
+b1-views: b1-gds
+	$(make_views)
 
 # SPARE MAP
 b1-spares: b1-eco
