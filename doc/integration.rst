@@ -82,3 +82,30 @@ Power
 One supply, VDD and VSS, on the M9 straps. Signals route on M2 to M7, and M8
 and M9 carry power. The IR-drop limit of 3% per rail is the block's own share;
 the chip's grid above it adds its own drop.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base into
+``build/rathlin_pdec/views``, and ``make b1-views`` those of B1 into
+``build/rathlin_pdec_b1/views``:
+
+- ``rathlin_pdec.lef``, the abstract, equal in both revisions,
+- ``rathlin_pdec_slow.lib``, ``_typical.lib`` and ``_fast.lib``, timing
+  models written one corner at a time,
+- ``rathlin_pdec.sdc``, the functional constraints as the timer read them,
+  and the constraint sources of both modes under ``constraints/``,
+- ``6_final.v``, ``6_final.spef`` and ``6_final.gds``.
+
+The timing models leave out the block's assumed port driver, so the chip's
+own drivers count once. The SRAM arcs inside them rest on typical views
+under a 10% derate. The timer leaves path exceptions with ``-through`` or
+``-to`` out of a model, so a model can be tighter than the block.
+
+B1 stepping
+-----------
+
+B1 has the same abstract, pins and timing budgets as the base. It changes
+metal only, and its two register-visible changes are described in
+:doc:`interface` and :doc:`stepping`. Firmware should write STOP_THRESHOLD
+while the pre-decoder is idle.

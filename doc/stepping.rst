@@ -1,0 +1,87 @@
+B1 stepping
+===========
+
+The B1 stepping changes the metal masks only. Its transistors, contacts and
+V0 are those of the base, and its two late changes are built from the spare
+cells that the base already holds. The rules themselves are given in
+:doc:`interface`.
+
+RTL
+---
+
+B1 is the RTL of the base read with the define ``RATHLIN_B1``. The top
+passes it on as the parameter ``B1`` to the pre-decoder and the registers.
+Without the define, synthesis gives a netlist byte for byte equal to the
+base's, so the base stays as it was frozen.
+
+- Metric stop. The compare of ``better_metric_q`` with ``stop_threshold``
+  is registered every core cycle in ``metric_over_q``, on the ungated clock,
+  and joins the stop decision at a parity step. A 10-bit ripple compare
+  built from spares does not fit the cycle ahead of the stop decision (R10
+  in :doc:`design_review`). The register costs nothing in behaviour,
+  because ``better_metric_q`` is loaded only at a level-2 step and
+  ``l2_now`` is never high two cycles in a row. A new threshold takes effect
+  a cycle later.
+- Deadline flag. ``deadline_flag`` in the registers is set by
+  ``ev_deadline_drop``, which the base already brings to the registers, and
+  reads as STATUS bit 2.
+
+``designs/rathlin_pdec_b1.json`` names the define for the RTL and the
+testbench, and adds the run ``metric_stop``. The base bench runs it as well,
+and there it checks that STOP_THRESHOLD changes nothing.
+
+Layout change
+-------------
+
+``eco/b1.tcl`` starts from the base's routed database and changes only
+connections. It finds every object by query: registers by name, and gates
+by simulating their Liberty functions on random words against the rule they
+must compute, because the names that synthesis gives nets change from one
+run to the next.
+
+- Both polarities of each operand bit are taken where the base has them
+  (each register's QN and the inverter on it), so that a compare bit costs a
+  NAND2, a NOR2 and an AOI21, and the carry changes polarity from bit to
+  bit.
+- Spares are taken nearest to the logic that they join, module by module,
+  so the compare runs through the modules around the pre-decoder's stop
+  logic and the flag stays by the registers.
+- The flag and ``metric_over_q`` are spare flops. They sit on ungated
+  ``clk_core`` leaves and in the core scan chains already, so the clock
+  tree and the chains are untouched.
+- The stage checks each change against its rule on 2,048 random cases
+  before routing, and checks afterwards that no instance was added,
+  removed, moved or resized.
+- The wires of every touched net are destroyed and the router routes them
+  again.
+
+``make b1`` runs the change, streams the GDS, writes the spare map
+(``build/rathlin_pdec_b1/spare_map.txt``: every spare cell, its place, and
+the net it drives in B1), proves the B1 netlist equal to the B1 RTL, and
+compares the GDS with the base's by XOR on every layer through V0
+(``scripts/check_xor.py``). The B1 sign-off configuration is
+``signoff/rathlin_pdec_b1.toml``, whose ``[frozen]`` section holds the base's
+ports, clock tree, placement, layers through V0, pins and outline.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Change
+     - Cells
+     - Made of
+   * - metric stop
+     - 32
+     - 28 for the compare (a NAND2 for bit 0, then a NAND2, a NOR2 and an
+       AOI21 for each bit), the ``metric_over_q`` flop, an inverter and two
+       NOR2 into the stop term
+   * - deadline flag
+     - 7
+     - the flag flop, two AOI21, an inverter, a NOR2 and two NAND2
+
+The metric stop misses the limit of under 30 gates. The flop has only an
+inverted output, and the base has no net for the two failed-child terms
+together, in either polarity, so the join takes three cells.
