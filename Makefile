@@ -188,11 +188,13 @@ function-checks:
 	signoff run $(B1_CONFIG) --only design,bench --out build/signoff/function_b1 || status=1; \
 	exit $$status
 
-# The whole sign-off of the routed block, then the project's own checks on it.
-signoff: route
+# The whole sign-off of the routed block and the project's own checks on it,
+# then the B1 stepping (whose build ends with the XOR) and its whole sign-off.
+signoff: route b1
 	$(run_signoff); status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final; own=$$?; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	signoff run $(B1_CONFIG); b1=$$?; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$b1 -eq 0 ]
 
 # CI
 # Every step runs, so that one failure does not hide another, and the closing
