@@ -100,8 +100,11 @@ of results.
      - the metal-only change registers the comparison in a spare flop and
        ORs it into the stop decision a cycle later; the base keeps 150 ps
        of slack there
-     - the metal-only change tried on the routed base, timed at the slow
-       corner (not yet run)
+     - ``make b1`` on the routed base: the registered compare, with the
+       router's setup +39.5 ps at the slow corner after the change, and the
+       B1 sign-off run (``runs/b1_first.rst``). The RTL change is in
+       ``rtl/`` under the define ``RATHLIN_B1`` rather than a patch, so
+       that both revisions build from one checkout (:doc:`stepping`)
    * - R11
      - a turned macro has vertical M4 supply pins, parallel to M5, so no
        stripe reaches them

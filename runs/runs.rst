@@ -81,3 +81,21 @@ and placement parasitics. The record column names the run's record.
      - 0
      - 15,308
      - ``signoff_second.rst``
+   * - layout of commit d609865 (hold repair on extracted wires)
+     - GDS
+     - +52.0 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - not run
+     -
+     - ``signoff_second.rst``
+   * - B1 from the layout of d609865 (make b1)
+     - GDS
+     - +52.3 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     -
+     - ``b1_first.rst``
