@@ -59,6 +59,13 @@ Sign-off
    * - electrical
      - 11 of 13
      - slew 329 ps at SS against 320 on 7 pins of one net, in both modes
+   * - rtl, power, macros, ir, exceptions, constrained, clocks, sdc
+     - all
+     - pass; ``rtl`` rests on random cycles for 574 of 46,030 points
+   * - routing, goals, record
+     -
+     - not ended when this record was written (the run had taken 100
+       minutes), so B1 has no ``runs/signoff.csv`` rows yet
 
 The slew miss, from ``timing/func/SS/max_slew.rpt``::
 
