@@ -28,9 +28,9 @@ CRC_POLY = 0x1B2B117          # x^24 + x^23 + x^21 + x^20 + x^17 + x^15 + x^13 +
 CRC_MASK = 0xFFFFFF
 LLR_MAX = 127
 PRE_PATHS = 2
-PRE_METRIC_MAX = 1023
 DEC_PATHS = 8
-DEC_METRIC_MAX = 4095
+METRIC_MAX = 65535            # 16 bits, more than 512 leaves of 127
+PRE_METRIC_REG_MAX = 1023     # PRE_METRIC and the B1 compare
 RESULT_METRIC_MAX = 511
 MAP_ROWS = 64
 CRC_ROWS = 256
@@ -215,7 +215,7 @@ class ListDecoder:
 
     def decide(self, depth, bit, penalty0, penalty1, kind, leaf_llr=None):
         active = len(self.metric)
-        better_before = int(self.metric[0])
+        better_before = min(PRE_METRIC_REG_MAX, int(self.metric[0]))
         child_metric = np.empty(2 * active, dtype=np.int64)
         child_metric[0::2] = np.minimum(self.metric_max, self.metric + penalty0)
         child_metric[1::2] = np.minimum(self.metric_max, self.metric + penalty1)
@@ -259,9 +259,9 @@ class ListDecoder:
         self.info_index += 1
         if not (parity and self.stop_on_fail):
             return
-        self.parity_steps.append((better_before, int(self.metric[0])))
+        self.parity_steps.append((better_before, min(PRE_METRIC_REG_MAX, int(self.metric[0]))))
 
-        # B1 compares the better metric from before this decision
+        # B1 compares the saturated copy of the better metric from before this decision
         over = self.stop_threshold is not None and better_before > self.stop_threshold
         if self.failed.all() or over:
             self.stop_bit = bit
@@ -297,12 +297,13 @@ def decode_candidate(llr, desc, map_table, crc_tab, trace=None, force_full=False
     info, rows, preset, k = candidate_tables(desc, map_table, crc_tab)
     rnti = desc['rnti']
 
-    pre = ListDecoder('pre-decoder', PRE_PATHS, PRE_METRIC_MAX, True, info, rows, preset, rnti, trace)
+    pre = ListDecoder('pre-decoder', PRE_PATHS, METRIC_MAX, True, info, rows, preset, rnti, trace)
     pre.run(llr, stop_on_fail=True, stop_threshold=stop_threshold)
     result = {
         'k': k,
         'pre_stopped': pre.stopped,
-        'pre_metric': int(pre.metric[0]),
+        'pre_metric': min(PRE_METRIC_REG_MAX, int(pre.metric[0])),
+        'pre_exact': int(pre.metric[0]),
         'pre_stop_bit': pre.stop_bit,
         'metric_stop': pre.metric_stop,
         'parity_steps': pre.parity_steps,
@@ -314,7 +315,7 @@ def decode_candidate(llr, desc, map_table, crc_tab, trace=None, force_full=False
     if pre.stopped and not force_full:
         return result
 
-    dec = ListDecoder('decoder', DEC_PATHS, DEC_METRIC_MAX, False, info, rows, preset, rnti, trace)
+    dec = ListDecoder('decoder', DEC_PATHS, METRIC_MAX, False, info, rows, preset, rnti, trace)
     dec.run(llr, stop_on_fail=False)
     passing = [p for p in range(len(dec.metric)) if dec.syndrome[p] == 0]
     if passing:
