@@ -70,6 +70,7 @@
       "+test=r1_rate_matching",
       "+test=r2_crc_table",
       "+test=noise",
+      "+test=wide_metric",
       "+test=deadline",
       "+test=backpressure",
       "+test=r5_core_reset",

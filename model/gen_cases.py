@@ -100,7 +100,7 @@ def polar_encode(u):
 
 # CHANNEL AND RECEIVER
 
-def transmit(code_bits, k, e, snr_db, rng, noise_only=False):
+def transmit(code_bits, k, e, snr_db, rng, noise_only=False, scale=LLR_SCALE):
     n = len(code_bits)
     mode = rate_matching(k, n, e)
     pattern = subblock_pattern(n)
@@ -121,7 +121,7 @@ def transmit(code_bits, k, e, snr_db, rng, noise_only=False):
 
     soft = np.zeros(n)
     np.add.at(soft, positions, channel_llr)
-    quantized = np.clip(np.floor(soft * LLR_SCALE + 0.5), -127, 127).astype(np.int32)
+    quantized = np.clip(np.floor(soft * scale + 0.5), -127, 127).astype(np.int32)
     if mode == SHORTENING:
         quantized[e:] = 127
     llr = np.zeros(n, dtype=np.int32)
@@ -164,7 +164,7 @@ class Tables:
 
 # CASE BUILDING
 
-def build_case(tables, k, e, snr_db, seed, rnti, payload=None, noise_only=False, extra=()):
+def build_case(tables, k, e, snr_db, seed, rnti, payload=None, noise_only=False, extra=(), scale=LLR_SCALE):
     n = mother_code(k, e)
     assert n in (128, 256, 512), f'K={k} E={e} gives N={n}'
     mode = rate_matching(k, n, e)
@@ -185,7 +185,7 @@ def build_case(tables, k, e, snr_db, seed, rnti, payload=None, noise_only=False,
         shortened = subblock_pattern(n)[e:]
         assert not code_bits[shortened].any(), 'a shortened code bit is not zero'
 
-    llr = transmit(code_bits, k, e, snr_db, rng, noise_only)
+    llr = transmit(code_bits, k, e, snr_db, rng, noise_only, scale)
     descriptor = {'code': model.CODE_FIELD[n], 'map_idx': map_idx, 'size_idx': size_idx, 'rnti': rnti}
     value = sum(bit << position for position, bit in enumerate(payload))
     return {
@@ -232,7 +232,7 @@ def outcome(case, result):
 # GROUPS
 
 # K, E, SNR in dB, seed, RNTI, shared payload seed or None, noise only, wanted outcome,
-# and optionally more u_j to freeze
+# and optionally more u_j to freeze and the LLR scale
 GROUPS = {
     'basic': [
         (36, 108, -1.0, 1000, 0x1234, None, False, None),
@@ -301,41 +301,76 @@ METRIC_STOP = [
 ]
 THRESHOLD_RESET = 0x3FF
 
+# Low-rate candidates from a receiver that scales its LLRs far above 2 steps a unit. Min-sum
+# decisions do not depend on the scale, apart from saturation at 127, but the path metrics
+# grow with it and pass 1,023 in every case and 4,095 in the first four. The cases fall in
+# pre-decoder metric from one to the next, so the scheduler must take them in reverse order
+# when they wait together.
+WIDE_METRIC = [
+    (40, 864, -6.5, 108, 0x5A5A, None, False, 'decoded', (), 64.0),
+    (40, 864, -6.5, 103, 0x5A5A, None, False, 'decoded', (), 64.0),
+    (40, 432, -5.5, 104, 0x5A5A, None, False, 'decoded', (), 64.0),
+    (36, 432, -5.0, 107, 0x5A5A, None, False, 'decoded', (), 64.0),
+    (36, 216, -4.0, 105, 0x5A5A, None, False, 'decoded', (), 64.0),
+    (36, 864, -5.0, 100, 0x5A5A, None, False, 'decoded', (), 24.0),
+    (36, 216, -4.0, 100, 0x5A5A, None, False, 'decoded', (), 64.0),
+    (40, 864, -4.5, 100, 0x5A5A, None, False, 'decoded', (), 16.0),
+]
+
 
 def make_case(tables, entry, seed):
     k, e, snr, _, rnti, payload_seed, noise_only, want, *rest = entry
     extra = rest[0] if rest else ()
+    scale = rest[1] if len(rest) > 1 else LLR_SCALE
     payload = None
     if payload_seed is not None:
         payload = [int(b) for b in np.random.default_rng(payload_seed).integers(0, 2, k - 24)]
-    case = build_case(tables, k, e, snr, seed, rnti, payload, noise_only, extra)
+    case = build_case(tables, k, e, snr, seed, rnti, payload, noise_only, extra, scale)
     case['want'] = want
     return case
+
+
+def make_plan(tables, name, plan, limit):
+    cases = []
+    for number, entry in enumerate(plan):
+        first_seed = entry[3]
+        for seed in range(first_seed, first_seed + limit):
+            case = make_case(tables, entry, seed)
+            if seed == first_seed:
+                check_noiseless(tables, case)
+            crc_tab = tables.crc_table()
+            result = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab)
+            if case['want'] is None or outcome(case, result) == case['want']:
+                break
+        else:
+            raise RuntimeError(f"{name} case {number}: no seed gives {case['want']}")
+        if seed != first_seed:
+            print(f"{name} case {number}: seed {first_seed} moved to {seed}", file=sys.stderr)
+        case['result'] = result
+        cases.append(case)
+    return cases
 
 
 def make_groups(tables, limit):
     groups = {}
     for name, plan in GROUPS.items():
-        cases = []
-        for number, entry in enumerate(plan):
-            first_seed = entry[3]
-            for seed in range(first_seed, first_seed + limit):
-                case = make_case(tables, entry, seed)
-                if seed == first_seed:
-                    check_noiseless(tables, case)
-                crc_tab = tables.crc_table()
-                result = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab)
-                if case['want'] is None or outcome(case, result) == case['want']:
-                    break
-            else:
-                raise RuntimeError(f"{name} case {number}: no seed gives {case['want']}")
-            if seed != first_seed:
-                print(f"{name} case {number}: seed {first_seed} moved to {seed}", file=sys.stderr)
-            case['result'] = result
-            cases.append(case)
-        groups[name] = cases
+        groups[name] = make_plan(tables, name, plan, limit)
     groups['metric_stop'] = make_metric_stop(tables, limit)
+
+    # last, so that the earlier groups keep their map rows
+    groups['wide_metric'] = make_plan(tables, 'wide_metric', WIDE_METRIC, limit)
+    check_wide_metric(groups['wide_metric'])
     return groups
+
+
+def check_wide_metric(cases):
+    pre = [case['result']['pre_exact'] for case in cases]
+    full = [case['result']['dec_metric'] for case in cases]
+    assert min(pre) > model.PRE_METRIC_REG_MAX, 'a wide_metric case ends below 1,024 in the pre-decoder'
+    assert pre == sorted(pre, reverse=True) and len(set(pre)) == len(pre), \
+        'wide_metric pre-decoder metrics do not fall from case to case'
+    assert all(metric > 4095 for metric in full[:4]) and all(metric <= 4095 for metric in full[4:]), \
+        'wide_metric full-decoder metrics are not above 4,095 in exactly the first four cases'
 
 
 def stop_thresholds(result):
@@ -432,7 +467,9 @@ def summary(tables, groups):
                            f"{' on metric' if b1['metric_stop'] else ''} pre={b1['pre_metric']}")
             print(f"{name:8s} {number:2d} K={case['k']:3d} N={case['n']:3d} E={case['e']:3d} "
                   f"{MODE_NAMES[case['mode']]:10s} snr={case['snr']:5.1f} seed={case['seed']} "
-                  f"{label:12s} metric={result['metric']} pre={result['pre_metric']}{stepped}")
+                  f"{label:12s} metric={result['metric']} pre={result['pre_metric']}"
+                  f" path metric {result['pre_exact']}"
+                  f"{'' if result['dec_metric'] is None else ' and ' + str(result['dec_metric'])}{stepped}")
         print(f"{name}: {len(cases)} cases, " + ', '.join(f'{v} {k}' for k, v in sorted(counts.items())))
 
 

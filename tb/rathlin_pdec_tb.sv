@@ -1221,6 +1221,50 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the noise cases");
   endtask
 
+  // PATH METRICS ABOVE 1,023
+  // Every case decodes only when both decoders keep exact path metrics. The cases fall in
+  // pre-decoder metric from one to the next. With res_ready low, the first few fill the full
+  // decoder, the traceback and the result FIFO, and the rest wait in the survivor table
+  // until the release. They must then leave it lowest metric first, so the last three
+  // results come in falling case order. Tied metrics would send them in slot order.
+  task automatic test_wide_metric();
+    int first;
+    int last;
+
+    load_group("wide_metric");
+    if (cases.size() < 7 || count_status(ST_DECODED) != cases.size())
+      fail($sformatf("wide_metric holds %0d cases, %0d of them DECODED", cases.size(), count_status(ST_DECODED)));
+    foreach (cases[i])
+      if (!cases[i].transmitted || cases[i].pre_metric != 10'h3FF)
+        fail($sformatf("wide_metric case %0d: transmitted %0d, pre-decoder metric %0d", i,
+                       cases[i].transmitted, cases[i].pre_metric));
+    start_up();
+    load_tables();
+
+    // PRE_METRIC holds the saturated copy
+    void'(send_case(0));
+    wait_results();
+    reg_expect(REG_PRE_METRIC, 32'h3FF, '1, "PRE_METRIC after a metric above 1,023");
+
+    // survivors held back together
+    res_hold_low = 1'b1;
+    first = result_cases.size();
+    send_all();
+    while (!drained())
+      @(posedge clk_core);
+    wait_cycles(cases.size() * 1300);
+    res_hold_low = 1'b0;
+    wait_results();
+
+    last = result_cases.size() - 1;
+    if (last - first + 1 != cases.size())
+      fail($sformatf("%0d results for %0d wide_metric cases", last - first + 1, cases.size()));
+    else if (!(result_cases[last - 2] > result_cases[last - 1] && result_cases[last - 1] > result_cases[last]))
+      fail($sformatf("the last three survivors left in case order %0d, %0d, %0d, not lowest metric first",
+                     result_cases[last - 2], result_cases[last - 1], result_cases[last]));
+    check_quiet_registers("after the wide_metric cases");
+  endtask
+
   // DEADLINES
   task automatic send_one(int index, int allow, int ahead);
     void'(send_case(index, allow, ahead));
@@ -2038,6 +2082,7 @@ module rathlin_pdec_tb;
       "r1_rate_matching": test_r1_rate_matching();
       "r2_crc_table":     test_r2_crc_table();
       "noise":            test_noise();
+      "wide_metric":      test_wide_metric();
       "deadline":         test_deadline();
       "metric_stop":      test_metric_stop();
       "backpressure":     test_backpressure();
