@@ -1228,8 +1228,9 @@ module rathlin_pdec_tb;
   // until the release. They must then leave it lowest metric first, so the last three
   // results come in falling case order. Tied metrics would send them in slot order.
   task automatic test_wide_metric();
-    int first;
-    int last;
+    int    first;
+    int    last;
+    string order;
 
     load_group("wide_metric");
     if (cases.size() < 7 || count_status(ST_DECODED) != cases.size())
@@ -1257,6 +1258,10 @@ module rathlin_pdec_tb;
     wait_results();
 
     last = result_cases.size() - 1;
+    order = "";
+    for (int r = first; r <= last; r++)
+      order = {order, $sformatf(" %0d", result_cases[r])};
+    info({"cases in result order:", order});
     if (last - first + 1 != cases.size())
       fail($sformatf("%0d results for %0d wide_metric cases", last - first + 1, cases.size()));
     else if (!(result_cases[last - 2] > result_cases[last - 1] && result_cases[last - 1] > result_cases[last]))
