@@ -276,7 +276,7 @@ module decoder
   end
 
   // PATH STATE
-  logic [7:0][11:0] metric;
+  logic [7:0][DEC_METRIC_W-1:0] metric;
   logic [7:0]       active;
   logic [7:0][23:0] syndrome;
 
@@ -327,7 +327,7 @@ module decoder
   logic [2:0]       l2_target;
   logic [2:0]       l3_target;
   logic [2:0]       l4_target;
-  logic [15:0][11:0] child_metric;
+  logic [15:0][DEC_METRIC_W-1:0] child_metric;
   logic [15:0]      child_idle;
   logic [15:0][15:0] beats;                    // beats[a][b]: child a ranks above child b
   logic [7:0][2:0]  new_parent;
@@ -339,7 +339,7 @@ module decoder
   logic [2:0]  select_index;
   logic        select_found;
   logic [2:0]  select_path;
-  logic [11:0] select_metric;
+  logic [DEC_METRIC_W-1:0] select_metric;
   logic        tb_ready;
   logic        tb_start;
 
@@ -1084,20 +1084,18 @@ module decoder
       pending[p] = pen2_valid ? pen_sum[p] : 12'd0;
   end
 
+  // Metrics are not saturated. A path's metric sums the penalties of disjoint nodes, so
+  // with its pending term it stays at or below 512 x 127 = 65,024.
   always_ff @(posedge loop_clk) begin
     // child metrics
     if (l1_valid) begin
       for (int p = 0; p < 8; p++) begin
         logic [7:0]  a;
         logic [6:0]  mag;
-        logic [12:0] sum0;
-        logic [12:0] sum1;
         a = leaf_llr[p];
         mag = a[7] ? 7'(-a) : a[6:0];
-        sum0 = {1'b0, metric[p]} + {1'b0, pending[p]} + (a[7] ? {6'd0, mag} : 13'd0);
-        sum1 = {1'b0, metric[p]} + {1'b0, pending[p]} + (a[7] ? 13'd0 : {6'd0, mag});
-        child_metric[2*p] <= sum0[12] ? 12'd4095 : sum0[11:0];
-        child_metric[2*p+1] <= sum1[12] ? 12'd4095 : sum1[11:0];
+        child_metric[2*p] <= metric[p] + DEC_METRIC_W'(pending[p]) + (a[7] ? DEC_METRIC_W'(mag) : '0);
+        child_metric[2*p+1] <= metric[p] + DEC_METRIC_W'(pending[p]) + (a[7] ? '0 : DEC_METRIC_W'(mag));
         child_idle[2*p] <= !active[p];
         child_idle[2*p+1] <= !active[p];
       end
@@ -1139,11 +1137,8 @@ module decoder
         end
       end
     end else if (pen2_valid) begin
-      for (int p = 0; p < 8; p++) begin
-        logic [12:0] sum;
-        sum = {1'b0, metric[p]} + {1'b0, pen_sum[p]};
-        metric[p] <= (sum > 13'd4095) ? 12'd4095 : sum[11:0];
-      end
+      for (int p = 0; p < 8; p++)
+        metric[p] <= metric[p] + DEC_METRIC_W'(pen_sum[p]);
     end
   end
 

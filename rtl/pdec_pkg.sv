@@ -8,8 +8,10 @@ package pdec_pkg;
   localparam int TAG_W      = 8;
   localparam int PAYLOAD_W  = 140;
   localparam int CRC_W      = 24;
-  localparam int PRE_METRIC_W = 10;
-  localparam int DEC_METRIC_W = 12;
+  localparam int PRE_METRIC_W = 16;      // 512 leaves of 127 stay below 2^16
+  localparam int DEC_METRIC_W = 16;
+  localparam int PRE_PENALTY_W = 15;     // a pruned node has at most 256 leaves
+  localparam int PRE_METRIC_REG_W = 10;  // PRE_METRIC, saturated
   localparam int RES_METRIC_W = 9;
   localparam int TIME_W     = 16;
   localparam int TIME_PRESCALE = 16;      // core cycles per time unit

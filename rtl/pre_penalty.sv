@@ -1,5 +1,7 @@
 // Negative and positive LLR sums of a pruned node for one path, accumulated over beats.
-module pre_penalty (
+module pre_penalty
+  import pdec_pkg::*;
+(
   input  logic         clk,
   input  logic [127:0] lanes,        // 16 sign-magnitude LLRs of one beat
   input  logic [15:0]  lane_mask,
@@ -8,8 +10,8 @@ module pre_penalty (
   input  logic         sum_first,
   input  logic         leaf_load,
   input  logic [7:0]   leaf_llr,
-  output logic [9:0]   negative,
-  output logic [9:0]   positive
+  output logic [PRE_PENALTY_W-1:0] negative,
+  output logic [PRE_PENALTY_W-1:0] positive
 );
 
   // GROUPS OF FOUR LANES
@@ -40,24 +42,25 @@ module pre_penalty (
     end
   end
 
-  // SATURATING ACCUMULATORS
-  logic [11:0] neg_total;
-  logic [11:0] pos_total;
+  // ACCUMULATORS
+  // 256 LLRs of 127 come to 32,512, so the node sums need no saturation.
+  logic [PRE_PENALTY_W-1:0] neg_total;
+  logic [PRE_PENALTY_W-1:0] pos_total;
 
-  assign neg_total = (sum_first ? 12'd0 : {2'b00, negative})
-                   + ({3'b000, neg_group_q[0]} + {3'b000, neg_group_q[1]})
-                   + ({3'b000, neg_group_q[2]} + {3'b000, neg_group_q[3]});
-  assign pos_total = (sum_first ? 12'd0 : {2'b00, positive})
-                   + ({3'b000, pos_group_q[0]} + {3'b000, pos_group_q[1]})
-                   + ({3'b000, pos_group_q[2]} + {3'b000, pos_group_q[3]});
+  assign neg_total = (sum_first ? '0 : negative)
+                   + (PRE_PENALTY_W'(neg_group_q[0]) + PRE_PENALTY_W'(neg_group_q[1]))
+                   + (PRE_PENALTY_W'(neg_group_q[2]) + PRE_PENALTY_W'(neg_group_q[3]));
+  assign pos_total = (sum_first ? '0 : positive)
+                   + (PRE_PENALTY_W'(pos_group_q[0]) + PRE_PENALTY_W'(pos_group_q[1]))
+                   + (PRE_PENALTY_W'(pos_group_q[2]) + PRE_PENALTY_W'(pos_group_q[3]));
 
   always_ff @(posedge clk) begin
     if (leaf_load) begin
-      negative <= leaf_llr[7] ? {3'b000, leaf_llr[6:0]} : 10'd0;
-      positive <= leaf_llr[7] ? 10'd0 : {3'b000, leaf_llr[6:0]};
+      negative <= leaf_llr[7] ? PRE_PENALTY_W'(leaf_llr[6:0]) : '0;
+      positive <= leaf_llr[7] ? '0 : PRE_PENALTY_W'(leaf_llr[6:0]);
     end else if (sum_load) begin
-      negative <= (neg_total > 12'd1023) ? 10'd1023 : neg_total[9:0];
-      positive <= (pos_total > 12'd1023) ? 10'd1023 : pos_total[9:0];
+      negative <= neg_total;
+      positive <= pos_total;
     end
   end
 

@@ -50,7 +50,7 @@ module predecoder
   output logic         surv_valid,
   input  logic         surv_ready,
   output cand_t        surv_cand,
-  output logic [9:0]   surv_metric
+  output logic [PRE_METRIC_W-1:0] surv_metric
 );
 
   typedef enum logic [2:0] {
@@ -532,8 +532,8 @@ module predecoder
   logic             p1_info;
   logic [15:0]      lane_mask;
   logic             leaf_load;
-  logic [1:0][9:0]  negative;
-  logic [1:0][9:0]  positive;
+  logic [1:0][PRE_PENALTY_W-1:0] negative;
+  logic [1:0][PRE_PENALTY_W-1:0] positive;
   logic             ev_pending;
   logic             ev_info;
   logic             take;
@@ -585,20 +585,20 @@ module predecoder
   assign ev_free = !res_penalty && !p1_valid && !ev_pending;
 
   // METRIC LOOP, FIRST CYCLE
-  logic [1:0][9:0]  metric;
+  logic [1:0][PRE_METRIC_W-1:0] metric;
   logic [1:0]       active;
   logic [1:0][23:0] syndrome;
   logic [1:0]       failed;
   logic             l2_now;
   logic             l2_info;
   logic             l2_parity;
-  logic [3:0][9:0]  child_metric;
+  logic [3:0][PRE_METRIC_W-1:0] child_metric;
   logic [5:0]       child_wins;      // pairs 01 02 03 12 13 23, set when the lower index wins
   logic [3:0]       child_failed_q;
   logic [3:0]       child_inactive_q;
   logic [23:0]      column;
 
-  logic [3:0][10:0] child_sum;
+  logic [3:0][PRE_METRIC_W-1:0] child_sum;
   logic [3:0]       child_inactive;
   logic [3:0]       child_failed;
 
@@ -609,18 +609,27 @@ module predecoder
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      child_sum[c] = {1'b0, metric[c/2]} + {1'b0, (c % 2 == 1) ? positive[c/2] : negative[c/2]};
+      child_sum[c] = metric[c/2] + PRE_METRIC_W'((c % 2 == 1) ? positive[c/2] : negative[c/2]);
       child_inactive[c] = !active[c/2];
       child_failed[c] = failed[c/2]
                       | (head_parity & (syndrome[c/2][head_distance] ^ ((c % 2 == 1) & head_column[head_distance])));
     end
   end
 
-  // Saturated metrics keep their order when sat(x) <= sat(y) is read as x <= y or y >= 1023.
-  function automatic logic child_beats(input logic [10:0] low_sum, input logic [10:0] high_sum,
-                                       input logic low_inactive, input logic high_inactive);
-    return (!low_inactive && high_inactive)
-        || ((low_inactive == high_inactive) && ((low_sum <= high_sum) || (high_sum >= 11'd1023)));
+  // Children of one path differ only in their penalties. Children of different paths are
+  // compared by the sign of one four-term difference, so that the adds and the compare share
+  // a single carry chain instead of two in a row.
+  function automatic logic sum_not_above(input logic [PRE_METRIC_W-1:0] low_metric,
+                                         input logic [PRE_PENALTY_W-1:0] low_penalty,
+                                         input logic [PRE_METRIC_W-1:0] high_metric,
+                                         input logic [PRE_PENALTY_W-1:0] high_penalty);
+    logic [PRE_METRIC_W+1:0] margin;
+    margin = {2'b00, high_metric} + {3'b000, high_penalty} - {2'b00, low_metric} - {3'b000, low_penalty};
+    return !margin[PRE_METRIC_W+1];
+  endfunction
+
+  function automatic logic child_beats(input logic not_above, input logic low_inactive, input logic high_inactive);
+    return (!low_inactive && high_inactive) || ((low_inactive == high_inactive) && not_above);
   endfunction
 
   always_ff @(posedge gclk) begin
@@ -634,14 +643,17 @@ module predecoder
     if (take) begin
       l2_info <= ev_info;
       l2_parity <= ev_info && head_parity;
-      for (int c = 0; c < 4; c++)
-        child_metric[c] <= child_sum[c][10] ? 10'd1023 : child_sum[c][9:0];
-      child_wins[0] <= child_beats(child_sum[0], child_sum[1], child_inactive[0], child_inactive[1]);
-      child_wins[1] <= child_beats(child_sum[0], child_sum[2], child_inactive[0], child_inactive[2]);
-      child_wins[2] <= child_beats(child_sum[0], child_sum[3], child_inactive[0], child_inactive[3]);
-      child_wins[3] <= child_beats(child_sum[1], child_sum[2], child_inactive[1], child_inactive[2]);
-      child_wins[4] <= child_beats(child_sum[1], child_sum[3], child_inactive[1], child_inactive[3]);
-      child_wins[5] <= child_beats(child_sum[2], child_sum[3], child_inactive[2], child_inactive[3]);
+      child_metric <= child_sum;
+      child_wins[0] <= child_beats(negative[0] <= positive[0], child_inactive[0], child_inactive[1]);
+      child_wins[1] <= child_beats(sum_not_above(metric[0], negative[0], metric[1], negative[1]),
+                                   child_inactive[0], child_inactive[2]);
+      child_wins[2] <= child_beats(sum_not_above(metric[0], negative[0], metric[1], positive[1]),
+                                   child_inactive[0], child_inactive[3]);
+      child_wins[3] <= child_beats(sum_not_above(metric[0], positive[0], metric[1], negative[1]),
+                                   child_inactive[1], child_inactive[2]);
+      child_wins[4] <= child_beats(sum_not_above(metric[0], positive[0], metric[1], positive[1]),
+                                   child_inactive[1], child_inactive[3]);
+      child_wins[5] <= child_beats(negative[1] <= positive[1], child_inactive[2], child_inactive[3]);
       child_failed_q <= child_failed;
       child_inactive_q <= child_inactive;
       column <= head_column;
@@ -652,8 +664,10 @@ module predecoder
   logic [3:0][2:0] wins;
   logic [3:0]      rank0;
   logic [3:0]      rank1;
-  logic [9:0]      rank0_metric;
-  logic [9:0]      rank1_metric;
+  logic [PRE_METRIC_W-1:0] rank0_metric;
+  logic [PRE_METRIC_W-1:0] rank1_metric;
+  logic [3:0][PRE_METRIC_REG_W-1:0] child_capped;     // saturated at 1023
+  logic [PRE_METRIC_REG_W-1:0]      rank0_capped;
 
   always_comb begin
     wins[0] = {child_wins[0], child_wins[1], child_wins[2]};
@@ -671,9 +685,13 @@ module predecoder
     end
     rank0_metric = '0;
     rank1_metric = '0;
+    rank0_capped = '0;
     for (int c = 0; c < 4; c++) begin
-      rank0_metric = rank0_metric | ({10{rank0[c]}} & child_metric[c]);
-      rank1_metric = rank1_metric | ({10{rank1[c]}} & child_metric[c]);
+      child_capped[c] = child_metric[c][PRE_METRIC_REG_W-1:0]
+                      | {PRE_METRIC_REG_W{|child_metric[c][PRE_METRIC_W-1:PRE_METRIC_REG_W]}};
+      rank0_metric = rank0_metric | ({PRE_METRIC_W{rank0[c]}} & child_metric[c]);
+      rank1_metric = rank1_metric | ({PRE_METRIC_W{rank1[c]}} & child_metric[c]);
+      rank0_capped = rank0_capped | ({PRE_METRIC_REG_W{rank0[c]}} & child_capped[c]);
     end
   end
 
@@ -682,26 +700,32 @@ module predecoder
   assign info_update = l2_now && l2_info;
 
   // PATH STATE
-  // Path 0 keeps the better metric in a register of its own, loaded straight from the
-  // second loop cycle, so that a later threshold compare can read it without logic.
-  logic [9:0] better_metric_q;
-  logic [9:0] other_metric_q;
+  // better_metric_q is path 0's metric saturated at 1023, loaded in the same cycle as
+  // path0_metric_q. PRE_METRIC and the B1 threshold compare read only this register, so
+  // no saturation logic sits between it and them. The saturation is done per child beside
+  // the rank logic, which keeps it off the selection path.
+  logic [PRE_METRIC_W-1:0]     path0_metric_q;
+  logic [PRE_METRIC_W-1:0]     path1_metric_q;
+  logic [PRE_METRIC_REG_W-1:0] better_metric_q;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n || starting)
+    if (!rst_n || starting) begin
+      path0_metric_q <= '0;
       better_metric_q <= '0;
-    else if (l2_now)
-      better_metric_q <= rank0_metric;
+    end else if (l2_now) begin
+      path0_metric_q <= rank0_metric;
+      better_metric_q <= rank0_capped;
+    end
   end
 
   always_ff @(posedge gclk) begin
     if (starting)
-      other_metric_q <= '0;
+      path1_metric_q <= '0;
     else if (l2_now)
-      other_metric_q <= rank1_metric;
+      path1_metric_q <= rank1_metric;
   end
 
-  assign metric = {other_metric_q, better_metric_q};
+  assign metric = {path1_metric_q, path0_metric_q};
   assign better_metric = better_metric_q;
 
   // STOP DECISION
@@ -865,7 +889,7 @@ module predecoder
   assign stop_valid = (state == SEQ_STOP);
   assign surv_valid = (state == SEQ_SURV);
   assign surv_cand = cand;
-  assign surv_metric = better_metric_q;
+  assign surv_metric = path0_metric_q;
 
   always_comb begin
     stop_result = '0;

@@ -349,7 +349,7 @@ module rathlin_pdec
   logic        surv_valid;
   logic        surv_ready;
   cand_t       surv_cand;
-  logic [9:0]  surv_metric;
+  logic [PRE_METRIC_W-1:0] surv_metric;
 
   predecoder #(
     .B1 (B1)

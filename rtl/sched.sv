@@ -11,7 +11,7 @@ module sched
   input  logic        surv_valid,
   output logic        surv_ready,
   input  cand_t       surv_cand,
-  input  logic [9:0]  surv_metric,
+  input  logic [PRE_METRIC_W-1:0] surv_metric,
 
   // DISPATCH
   output logic        start_valid,
@@ -32,7 +32,7 @@ module sched
   logic [15:0] judged;                  // expiry flag computed for this occupant
   logic [15:0] late;
   cand_t       entry [16];
-  logic [9:0]  metric [16];
+  logic [PRE_METRIC_W-1:0] metric [16];
 
   // a slot is held by one candidate at a time, so its entry is always free
   assign surv_ready = 1'b1;
@@ -76,7 +76,7 @@ module sched
   // a tie, because a pair always holds the lower slot on its left.
   typedef struct packed {
     logic       valid;
-    logic [9:0] metric;
+    logic [PRE_METRIC_W-1:0] metric;
     logic [3:0] slot;
   } pick_t;
 
@@ -176,7 +176,7 @@ module sched
     if (drop_load) begin
       free_slot   <= drop_slot;
       drop_tag    <= entry[drop_slot].tag;
-      drop_metric <= metric[drop_slot][9] ? 9'd511 : metric[drop_slot][8:0];
+      drop_metric <= (metric[drop_slot] > PRE_METRIC_W'(511)) ? 9'd511 : metric[drop_slot][8:0];
     end
   end
 

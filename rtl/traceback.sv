@@ -11,7 +11,7 @@ module traceback
   input  logic         start_buf,
   input  logic         start_found,
   input  logic [2:0]   start_path,
-  input  logic [11:0]  start_metric,
+  input  logic [DEC_METRIC_W-1:0] start_metric,
   input  logic [7:0]   start_tag,
   input  logic [7:0]   start_k,
 
@@ -194,7 +194,7 @@ module traceback
       payload <= '0;
       tag <= start_tag;
       status <= start_found ? ST_DECODED : ST_CRC_FAIL;
-      metric <= (start_metric > 12'd511) ? 9'd511 : start_metric[8:0];
+      metric <= (start_metric > DEC_METRIC_W'(511)) ? 9'd511 : start_metric[8:0];
     end
 
     if (queue_pop) begin
