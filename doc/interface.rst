@@ -331,7 +331,7 @@ writes, and are acknowledged like any other.
      - PRE_METRIC
      - RO
      - 0
-     - bits 9:0, the pre-decoder's path 0 metric
+     - bits 9:0, the pre-decoder's path 0 metric, saturated at 1023
    * - 0x018
      - RESULTS
      - RO
@@ -386,7 +386,7 @@ adds two rules and changes nothing else.
   registered every core cycle, so a write to STOP_THRESHOLD takes effect
   one cycle later than the other registers, and firmware should write it
   while the pre-decoder is idle. The reset value 0x3FF never stops a
-  candidate, because the metric saturates at 1023.
+  candidate, because PRE_METRIC saturates at 1023.
 - Deadline flag. STATUS bit 2 is set in the cycle after the scheduler drops
   a candidate at its deadline. That is the first cycle in which the DROPPED
   result can be valid at the result port. The bit stays set until a write
@@ -472,7 +472,7 @@ Where requests meet
    * - scheduler drop against dispatch
      - a survivor is either expired or eligible in a cycle, never both. An
        expired survivor is dropped (lowest slot first, one a cycle); the
-       full decoder takes the eligible survivor with the lowest metric,
+       full decoder takes the eligible survivor with the lowest 16-bit metric,
        the lowest slot on a tie
    * - STATUS set against clear
      - an event in the cycle of a write-one-to-clear leaves the bit set

@@ -130,9 +130,12 @@ gives each path two children: ``u = 0`` with partial sums all 0 and penalty
 ``neg``, and ``u = 1`` with partial sums all 1 and penalty ``pos``. The
 decided bit is the node's last leaf.
 
-Path metrics are unsigned and saturating: 12 bits (to 4095) in the full
-decoder, 10 bits (to 1023) in the pre-decoder. Every penalty is added with
-``M = min(max, M + penalty)``, so the order of additions does not matter.
+Path metrics are unsigned 16-bit numbers in both decoders and in the
+scheduler, and they never saturate for N <= 512. The nodes whose penalties
+make up a path's metric cover each leaf once, and each leaf adds at most
+127, so a metric stays at or below 512 x 127 = 65,024. Only the reported
+copies are saturated: PRE_METRIC at 1023 and the result field at 511 (see
+:doc:`interface`).
 
 List
 ~~~~
@@ -169,7 +172,8 @@ Ends of a decode
   order, so the metric reported is that of the path in slot 0, not the
   smallest.
 - Pre-decoder in B1: the candidate also stops after a parity bit when path
-  0's metric before that bit's decision is greater than STOP_THRESHOLD.
+  0's metric before that bit's decision, saturated at 1023, is greater than
+  STOP_THRESHOLD.
   The stop and its metric are those of the rule above.
 - Full decoder: at the end, the result is the active path with ``S = 0`` that
   has the lowest (metric, path). Its information bits, in ``u`` order, are
@@ -188,7 +192,8 @@ circular buffer with repetition, puncturing or shortening (TS 38.212 sections
 5.3.1 and 5.4.1), BPSK with white Gaussian noise, and then the receiver's
 de-rate-matching: repeated LLRs are summed, punctured ones are 0, shortened
 ones +127, and all are scaled by 2 quantizer steps per unit of channel LLR (with Es/N0
-taken per code bit) and rounded to 8 bits.
+taken per code bit) and rounded to 8 bits. The ``wide_metric`` cases use 16 to
+64 steps instead, so that their path metrics pass 1023, and 4095 in four of them.
 
 The frozen set is chosen by the polarization weight of each ``u_j`` with
 ``beta = 2^(1/4)`` (a standard's reliability sequence is not needed, since the
