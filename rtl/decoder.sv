@@ -1102,11 +1102,19 @@ module decoder
     end
 
     // pairwise comparison
+    // Each compare is split at bit 8 and the halves resolve side by side, which keeps
+    // the ripple of the 17-bit operands as short as that of 9 bits.
     if (l2_valid) begin
       for (int a = 0; a < 16; a++)
         for (int b = 0; b < 16; b++)
-          if (a < b)
-            beats[a][b] <= ({child_idle[a], child_metric[a]} <= {child_idle[b], child_metric[b]});
+          if (a < b) begin
+            logic [DEC_METRIC_W-8:0] high_a;
+            logic [DEC_METRIC_W-8:0] high_b;
+            high_a = {child_idle[a], child_metric[a][DEC_METRIC_W-1:8]};
+            high_b = {child_idle[b], child_metric[b][DEC_METRIC_W-1:8]};
+            beats[a][b] <= (high_a < high_b)
+                        || ((high_a == high_b) && (child_metric[a][7:0] <= child_metric[b][7:0]));
+          end
     end
 
     // selection of eight

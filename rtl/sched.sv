@@ -72,18 +72,30 @@ module sched
   end
 
   // DISPATCH PICK
-  // Two register stages of a tree of pairwise minimums. The lower slot wins
-  // a tie, because a pair always holds the lower slot on its left.
+  // Two register stages, each taking the lowest of four. The six compares of a
+  // stage work side by side, so that a stage is one 16-bit compare deep. The
+  // lower slot wins a tie, because the four always come in slot order.
   typedef struct packed {
     logic       valid;
     logic [PRE_METRIC_W-1:0] metric;
     logic [3:0] slot;
   } pick_t;
 
-  function automatic pick_t lower(pick_t left, pick_t right);
-    if (right.valid && (!left.valid || right.metric < left.metric))
-      return right;
-    return left;
+  // set when first, the lower slot of the two, goes ahead of second
+  function automatic logic ahead(pick_t first, pick_t second);
+    return !second.valid || (first.valid && first.metric <= second.metric);
+  endfunction
+
+  function automatic pick_t lowest(pick_t p0, pick_t p1, pick_t p2, pick_t p3);
+    logic [5:0] order;                  // pairs 01 02 03 12 13 23
+    logic [3:0] win;
+    order = {ahead(p2, p3), ahead(p1, p3), ahead(p1, p2), ahead(p0, p3), ahead(p0, p2), ahead(p0, p1)};
+    win[0] = order[0] & order[1] & order[2];
+    win[1] = !order[0] & order[3] & order[4];
+    win[2] = !order[1] & !order[3] & order[5];
+    win[3] = !order[2] & !order[4] & !order[5];
+    return ({$bits(pick_t){win[0]}} & p0) | ({$bits(pick_t){win[1]}} & p1)
+         | ({$bits(pick_t){win[2]}} & p2) | ({$bits(pick_t){win[3]}} & p3);
   endfunction
 
   logic [15:0] eligible;
@@ -102,13 +114,13 @@ module sched
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      group_q[g] <= lower(lower(leaf[4*g], leaf[4*g+1]), lower(leaf[4*g+2], leaf[4*g+3]));
+      group_q[g] <= lowest(leaf[4*g], leaf[4*g+1], leaf[4*g+2], leaf[4*g+3]);
       if (!rst_n)
         group_q[g].valid <= 1'b0;
     end
   end
 
-  assign best = lower(lower(group_q[0], group_q[1]), lower(group_q[2], group_q[3]));
+  assign best = lowest(group_q[0], group_q[1], group_q[2], group_q[3]);
 
   always_ff @(posedge clk) begin
     pick_slot <= best.slot;
