@@ -72,7 +72,7 @@
       "+test=noise",
       "+test=deadline",
       "+test=backpressure",
-      "+test=r5_core_reset",
+      "+test=r5_core_reset +then=r6_reset_ack",
       "+test=r6_reg_crossing",
       "+test=r8_reset_ports",
       "+test=discard",

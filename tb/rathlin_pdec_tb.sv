@@ -166,10 +166,19 @@ module rathlin_pdec_tb;
   endtask
 
   // CORE DOMAIN STATE
+  // The core's own reset follows the synchronized request CORE_RESET_DELAY
+  // clk_core edges later and lasts as long. The ports are closed from the
+  // request to the end of that reset.
+  localparam int CORE_RESET_DELAY = 0;
+
+  bit      core_requested  = 1'b0;     // the synchronized request, updated on clk_core
+  bit      core_closed     = 1'b0;     // ports closed, as the interface defines it
   bit      core_in_reset   = 1'b0;     // as the interface defines it, updated on clk_core
   bit      core_reset_seen = 1'b0;     // outputs are judged from here on
+  bit      request_history [$];        // core_requested after the last edges, newest first
   int      core_fall_edges = 0;
   int      core_rise_edges = 0;
+  realtime core_request_since = 0.0;
   realtime core_reset_since = 0.0;
   longint  core_cycle      = 0;
   longint  core_live_cycles = 0;       // cycles since the core domain left reset
@@ -503,21 +512,39 @@ module rathlin_pdec_tb;
       if (core_fall_edges < 2) begin
         core_fall_edges++;
         if (core_fall_edges == 2) begin
-          core_in_reset   <= 1'b1;
-          core_reset_seen  = 1'b1;
-          core_reset_since = $realtime;
-          core_reset_entry();
+          if (!core_closed)
+            core_request_since = $realtime;
+          core_requested  = 1'b1;
+          core_reset_seen = 1'b1;
         end
       end
     end else begin
       core_fall_edges = 0;
-      if (core_in_reset) begin
+      if (core_requested) begin
         core_rise_edges++;
-        if (core_rise_edges == 2) begin
-          core_in_reset   <= 1'b0;
-          core_live_cycles = 0;
-        end
+        if (core_rise_edges == 2)
+          core_requested = 1'b0;
       end
+    end
+
+    request_history.push_front(core_requested);
+    if (request_history.size() > CORE_RESET_DELAY + 1)
+      void'(request_history.pop_back());
+    begin
+      bit reset_now;
+      bit closed_now;
+      reset_now  = request_history.size() > CORE_RESET_DELAY && request_history[CORE_RESET_DELAY];
+      closed_now = 1'b0;
+      foreach (request_history[i])
+        closed_now |= request_history[i];
+      if (reset_now && !core_in_reset) begin
+        core_reset_since = $realtime;
+        core_reset_entry();
+      end
+      if (!reset_now && core_in_reset)
+        core_live_cycles = 0;
+      core_in_reset <= reset_now;
+      core_closed   <= closed_now;
     end
 
     // next beat
@@ -545,7 +572,7 @@ module rathlin_pdec_tb;
         desc_data  <= desc_with(desc_queue[0].data, desc_queue[0].data[7:0], now_units() + 16'(desc_queue[0].ahead));
       end else
         desc_valid <= 1'b0;
-    end else if (core_in_reset)
+    end else if (core_closed)
       desc_data <= desc_with(desc_queue[0].data, desc_queue[0].data[7:0], now_units() + 16'(desc_queue[0].ahead));
 
     if (res_hold_low || !core_reset_seen)
@@ -555,12 +582,21 @@ module rathlin_pdec_tb;
   end
 
   // REGISTER PORT MONITOR
+  // A rise seen at an edge took place at the edge before, so the core's state
+  // is kept from each edge for the next.
+  localparam int ACK_EDGES_AFTER_REQUEST = 4;
+
   bit      host_open      = 1'b0;     // a request is up and not yet finished
   bit      reg_ack_last   = 1'b0;
   bit      reg_req_last   = 1'b0;
   int      accesses       = 0;
+  int      reg_ack_rises  = 0;
   realtime host_ack_time  = 0.0;
   realtime host_free_time = -1.0;
+  realtime reg_edge_time  = 0.0;
+  bit      reset_at_edge  = 1'b0;
+  int      request_edges  = 0;        // clk_reg edges since the core reset request
+  int      request_edges_at_edge = 0;
 
   always @(posedge clk_reg) begin
     bit rise;
@@ -571,19 +607,28 @@ module rathlin_pdec_tb;
     reg_ack_last = reg_reset_seen && reg_ack === 1'b1;
 
     if (rise) begin
-      host_ack_time = $realtime;
+      host_ack_time = reg_edge_time;
+      reg_ack_rises++;
       if (!host_open)
         fail("reg_ack rose with no request open");
       // the port may still finish an aborted access in the two edges before
       // a register reset takes effect, after the host has dropped reg_req
       else if (!reg_req_last && rst_reg_n)
         fail("reg_ack rose one cycle after reg_req, too soon to belong to it");
-      // a core-side acknowledge needs up to about three clk_reg edges to reach the port
-      if (core_in_reset && $realtime - core_reset_since > 4.0 * reg_period)
-        fail("reg_ack rose while the core had been in reset for more than four clk_reg cycles");
+      if (reset_at_edge)
+        fail($sformatf("reg_ack rose at %0.2f ns, while the core was in reset", reg_edge_time));
+      else if (request_edges_at_edge > ACK_EDGES_AFTER_REQUEST)
+        fail($sformatf("reg_ack rose %0d clk_reg edges after the core reset request", request_edges_at_edge));
     end
 
     reg_req_last = reg_req;
+    if (core_closed)
+      request_edges++;
+    else
+      request_edges = 0;
+    reg_edge_time         = $realtime;
+    reset_at_edge         = core_in_reset;
+    request_edges_at_edge = request_edges;
 
     if (!rst_reg_n) begin
       reg_rise_edges = 0;
@@ -607,15 +652,15 @@ module rathlin_pdec_tb;
 
   // PORTS IN RESET
   llr_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
-      core_in_reset |-> !(llr_valid && llr_ready))
+      core_closed |-> !(llr_valid && llr_ready))
     else fail("an LLR beat was taken while the core was in reset");
 
   desc_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
-      core_in_reset |-> !(desc_valid && desc_ready))
+      core_closed |-> !(desc_valid && desc_ready))
     else fail("a descriptor was taken while the core was in reset");
 
   res_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
-      core_in_reset |-> !(res_valid && res_ready))
+      core_closed |-> !(res_valid && res_ready))
     else fail("a result was taken while the core was in reset");
 
   reg_quiet_in_reset: assert property (@(posedge clk_reg) disable iff (!reg_reset_seen)
@@ -623,7 +668,7 @@ module rathlin_pdec_tb;
     else fail("a register access was acknowledged while the register port was in reset");
 
   core_outputs_low_in_reset: assert property (@(posedge clk_core) disable iff (!core_reset_seen)
-      core_in_reset |-> !llr_ready && !desc_ready && !res_valid)
+      core_closed |-> !llr_ready && !desc_ready && !res_valid)
     else fail("llr_ready, desc_ready or res_valid high while the core was in reset");
 
   reg_ack_low_in_reset: assert property (@(posedge clk_reg) disable iff (!reg_reset_seen)
@@ -724,7 +769,7 @@ module rathlin_pdec_tb;
   endtask
 
   task automatic wait_core_live();
-    while (core_in_reset || !rst_core_n)
+    while (core_closed || !rst_core_n)
       @(posedge clk_core);
   endtask
 
@@ -733,7 +778,13 @@ module rathlin_pdec_tb;
       @(posedge clk_reg);
   endtask
 
+  bit started = 1'b0;
+
+  // A second test in the same run starts from the live design.
   task automatic start_up();
+    if (started)
+      return;
+    started = 1'b1;
     repeat (6) @(posedge clk_reg);
     #(reg_period * 0.3);
     rst_reg_n = 1'b1;
@@ -1606,9 +1657,9 @@ module rathlin_pdec_tb;
       core_reset_pulse(6);
       begin
         // queued during the reset, so a descriptor and a beat wait for the first cycle after it
-        wait (core_in_reset == 1'b1);
+        wait (core_closed == 1'b1);
         void'(send_case(mid_case));
-        wait (core_in_reset == 1'b0);
+        wait (core_closed == 1'b0);
         @(posedge clk_core);
         first_desc = -1;
         first_beat = -1;
@@ -1657,12 +1708,91 @@ module rathlin_pdec_tb;
     check_quiet_registers("after resets in mid-traffic");
   endtask
 
+  // REGISTER WRITES ACROSS A CORE RESET
+  // A write to a plain register, with the core reset requested at each clk_core
+  // edge from the start of the access until after its acknowledge. A write
+  // acknowledged before the core reset is lost with it, and a later one must
+  // have been taken again after the reset.
+  localparam int SWEEP_CYCLES = 28;
+
+  task automatic test_r6_reset_ack();
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    bit          done;
+    int          rises;
+    realtime     ack_time;
+    int          before_request = 0;
+    int          before_reset = 0;
+    int          after_reset = 0;
+
+    start_up();
+    for (int trial = 0; trial < 2 * SWEEP_CYCLES; trial++) begin
+      if (trial % 2 == 0) begin
+        address     = REG_STOP_THRESHOLD;
+        value       = 32'h100 + 32'(trial);
+        reset_value = STOP_THRESHOLD_RESET;
+        mask        = 32'h3FF;
+      end else begin
+        address     = REG_DEC_TIME;
+        value       = 32'h10_2000 + 32'(trial);
+        reset_value = DEC_TIME_RESET;
+        mask        = 32'hFF_FFFF;
+      end
+
+      // the shortest reset the interface allows, then one longer than the delay
+      rises = reg_ack_rises;
+      fork
+        reg_access(1'b1, address, value, data, done, 1'b0);
+        begin
+          wait (host_open == 1'b1);
+          repeat (trial % SWEEP_CYCLES) @(posedge clk_core);
+          core_reset_pulse(trial < SWEEP_CYCLES ? 4 : 24);
+        end
+      join
+      ack_time = host_ack_time;
+      if (!done || reg_ack_rises != rises + 1)
+        fail($sformatf("trial %0d: %0d acknowledges for one write", trial, reg_ack_rises - rises));
+      wait_core_live();
+
+      reg_read(address, data);
+      if (ack_time < core_request_since) begin
+        before_request++;
+        if ((data & mask) != reset_value)
+          fail($sformatf("trial %0d: a write acknowledged before the core reset request survived it (0x%0h)",
+                         trial, data));
+      end else if (ack_time < core_reset_since) begin
+        before_reset++;
+        if ((data & mask) != reset_value)
+          fail($sformatf("trial %0d: a write acknowledged before the core reset survived it (0x%0h)", trial, data));
+      end else begin
+        after_reset++;
+        if ((data & mask) != (value & mask))
+          fail($sformatf("trial %0d: acknowledged %0.2f ns after the core reset began, reads 0x%0h, not 0x%0h",
+                         trial, ack_time - core_reset_since, data, value & mask));
+      end
+      if (verbose)
+        info($sformatf("trial %0d: acknowledged %0.2f ns after the request, reads 0x%0h",
+                       trial, ack_time - core_request_since, data));
+    end
+
+    info($sformatf("writes acknowledged before the request %0d, before the core reset %0d, after it %0d",
+                   before_request, before_reset, after_reset));
+    if (before_request == 0 || after_reset == 0)
+      fail("the sweep missed writes acknowledged before the request or after the core reset");
+    if (reg_ack_rises != accesses)
+      fail($sformatf("%0d acknowledges for %0d accesses", reg_ack_rises, accesses));
+  endtask
+
   // REGISTER CROSSING
   task automatic test_r6_reg_crossing();
     logic [31:0] value;
     logic [31:0] data;
     bit          done;
     realtime     fall_time;
+    realtime     ack_time;
     int          length;
 
     load_group("basic");
@@ -1683,12 +1813,13 @@ module rathlin_pdec_tb;
           core_reset_pulse(length);
         end
       join
+      ack_time = host_ack_time;
       wait_core_live();
       reg_read(REG_STOP_THRESHOLD, data);
       if (verbose)
         info($sformatf("write phase %0d: acknowledged %0.2f ns after the reset started, reads 0x%0h",
-                       phase, host_ack_time - fall_time, data));
-      if (host_ack_time < fall_time) begin
+                       phase, ack_time - fall_time, data));
+      if (ack_time < fall_time) begin
         if (data[9:0] != STOP_THRESHOLD_RESET[9:0])
           fail($sformatf("phase %0d: a write acknowledged before the reset survived it (0x%0h)", phase, data));
       end else if (data[9:0] != value[9:0] && data[9:0] != STOP_THRESHOLD_RESET[9:0])
@@ -1730,11 +1861,11 @@ module rathlin_pdec_tb;
 
     // an access in the first cycle after a core reset
     core_reset_pulse(6);
-    wait (core_in_reset == 1'b0);
+    wait (core_closed == 1'b0);
     reg_write(REG_STOP_THRESHOLD, 32'h0000_0077);
     reg_expect(REG_STOP_THRESHOLD, 32'h0000_0077, 32'h3FF, "a write in the first cycle after a core reset");
     core_reset_pulse(6);
-    wait (core_in_reset == 1'b0);
+    wait (core_closed == 1'b0);
     reg_expect(REG_ID, ID_VALUE, '1, "a read in the first cycle after a core reset");
 
     // a register reset alone in mid-access, then an access in the first cycle after it
@@ -2020,7 +2151,30 @@ module rathlin_pdec_tb;
     $finish;
   endtask
 
+  // TESTS
+  // A run may name a second test with +then, which follows on the live design.
+  task automatic run_test(string name);
+    case (name)
+      "basic":            test_basic();
+      "r1_rate_matching": test_r1_rate_matching();
+      "r2_crc_table":     test_r2_crc_table();
+      "noise":            test_noise();
+      "deadline":         test_deadline();
+      "metric_stop":      test_metric_stop();
+      "backpressure":     test_backpressure();
+      "r5_core_reset":    test_r5_core_reset();
+      "r6_reset_ack":     test_r6_reset_ack();
+      "r6_reg_crossing":  test_r6_reg_crossing();
+      "r8_reset_ports":   test_r8_reset_ports();
+      "discard":          test_discard();
+      "workload":         test_workload();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
+  string second_test;
+
   initial begin
     $timeformat(-9, 2, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
@@ -2033,21 +2187,12 @@ module rathlin_pdec_tb;
     info($sformatf("clk_core %0.3f ns, clk_reg %0.3f ns", core_period, reg_period));
 
     load_tables_from_files();
-    case (test_name)
-      "basic":            test_basic();
-      "r1_rate_matching": test_r1_rate_matching();
-      "r2_crc_table":     test_r2_crc_table();
-      "noise":            test_noise();
-      "deadline":         test_deadline();
-      "metric_stop":      test_metric_stop();
-      "backpressure":     test_backpressure();
-      "r5_core_reset":    test_r5_core_reset();
-      "r6_reg_crossing":  test_r6_reg_crossing();
-      "r8_reset_ports":   test_r8_reset_ports();
-      "discard":          test_discard();
-      "workload":         test_workload();
-      default:            fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", second_test)) begin
+      wait_results();
+      test_name = second_test;
+      run_test(test_name);
+    end
 
     wait_results();
     if (outstanding() > 0)
