@@ -51,13 +51,21 @@ module rathlin_pdec
 `endif
 
   // RESETS
+  // The core's registers are reset 16 cycles after the request closes its
+  // ports, so that the register port sees the notice before any state is lost.
+  logic core_open;
+  logic core_notice;
   logic core_rst_n;
   logic reg_rst_n;
 
-  reset_sync u_core_reset_sync (
+  reset_sync #(
+    .DELAY (16)
+  ) u_core_reset_sync (
     .clk        (clk_core),
     .rst_raw_n  (rst_core_n),
     .test_mode  (test_mode),
+    .ports_open (core_open),
+    .notice     (core_notice),
     .rst_sync_n (core_rst_n)
   );
 
@@ -65,6 +73,8 @@ module rathlin_pdec
     .clk        (clk_reg),
     .rst_raw_n  (rst_reg_n),
     .test_mode  (test_mode),
+    .ports_open (),
+    .notice     (),
     .rst_sync_n (reg_rst_n)
   );
 
@@ -94,7 +104,8 @@ module rathlin_pdec
     .core_addr  (xreg_addr),
     .core_wdata (xreg_wdata),
     .core_ack   (xreg_ack),
-    .core_rdata (xreg_rdata)
+    .core_rdata (xreg_rdata),
+    .core_notice (core_notice)
   );
 
   assign reg_ack = reg_ack_q & reg_rst_n;
@@ -124,6 +135,7 @@ module rathlin_pdec
   ) u_regs (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .ports_open        (core_open),
     .xreg_req          (xreg_req),
     .xreg_wr           (xreg_wr),
     .xreg_addr         (xreg_addr),
@@ -185,7 +197,7 @@ module rathlin_pdec
     .ev_expired   (ev_desc_expired)
   );
 
-  assign desc_ready = desc_ready_q & core_rst_n;
+  assign desc_ready = desc_ready_q & core_open;
 
   // INGEST
   logic         llr_ready_q;
@@ -240,7 +252,7 @@ module rathlin_pdec
     .ev_discarded     (ev_block_discarded)
   );
 
-  assign llr_ready = llr_ready_q & core_rst_n;
+  assign llr_ready = llr_ready_q & core_open;
 
   // CANDIDATE BUFFER
   logic         pre_cb_req;
@@ -481,11 +493,11 @@ module rathlin_pdec
     .exp_ready    (exp_ready),
     .exp_result   (exp_result),
     .res_valid    (res_valid_q),
-    .res_ready    (res_ready & core_rst_n),
+    .res_ready    (res_ready & core_open),
     .res_data     (res_data),
     .ev_result    (ev_result)
   );
 
-  assign res_valid = res_valid_q & core_rst_n;
+  assign res_valid = res_valid_q & core_open;
 
 endmodule

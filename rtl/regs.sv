@@ -4,6 +4,7 @@ module regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ports_open,             // low from a reset request to the end of the reset
 
   // CROSSING
   input  logic         xreg_req,
@@ -84,16 +85,17 @@ module regs #(
   end
 
   // ACCESS CONTROL
-  // A request that falls while its table write waits was cut by a reset of
-  // clk_reg. The write still completes but is not acknowledged, so that the
-  // next request does not take the old acknowledge as its own.
+  // No access is taken once a core reset is requested. A request that falls
+  // while its table write waits was cut by a reset of clk_reg, or withdrawn
+  // ahead of a core reset. The write still completes but is not acknowledged,
+  // so that the next request does not take the old acknowledge as its own.
   logic access;
   logic write;
   logic table_wait;
   logic table_done;
   logic withdrawn;
 
-  assign access     = req_seen & ~xreg_ack & ~table_wait;
+  assign access     = req_seen & ~xreg_ack & ~table_wait & ports_open;
   assign write      = access & xreg_wr;
   assign table_done = table_wait & (map_wr_done | crc_wr_done);
 

@@ -26,6 +26,7 @@ rtl/sync_cell.sv
 rtl/tables.sv
 rtl/traceback.sv
 sim/AO22x1_ASAP7_75t_R.sv
+sim/AO32x1_ASAP7_75t_R.sv
 sim/ICGx2_ASAP7_75t_L.sv
 sim/INVx1_ASAP7_75t_R.sv
 sim/fakeram7_256x32.sv

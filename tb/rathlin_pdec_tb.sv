@@ -169,7 +169,7 @@ module rathlin_pdec_tb;
   // The core's own reset follows the synchronized request CORE_RESET_DELAY
   // clk_core edges later and lasts as long. The ports are closed from the
   // request to the end of that reset.
-  localparam int CORE_RESET_DELAY = 0;
+  localparam int CORE_RESET_DELAY = 16;
 
   bit      core_requested  = 1'b0;     // the synchronized request, updated on clk_core
   bit      core_closed     = 1'b0;     // ports closed, as the interface defines it

@@ -1,0 +1,13 @@
+// Behavioural model of the kit's three-and-two AND-OR cell.
+module AO32x1_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic A3,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2 & A3) | (B1 & B2);
+
+endmodule
