@@ -4,6 +4,7 @@ module x_reset_tb;
 
   localparam real CORE_PERIOD = 1.25;
   localparam real REG_PERIOD  = 5.0;
+  localparam int  RESET_CORE_CYCLES = 4;     // the shortest the interface allows
   localparam int  RESET_REG_CYCLES = 6;      // at least four of the slower clock
   localparam int  AFTER_CORE_CYCLES = 200;
 
@@ -62,22 +63,24 @@ module x_reset_tb;
   );
 
   // RESET SEQUENCE
+  // The core reset is the shortest allowed, so the core's delayed reset
+  // starts from a delay line that still holds unknown bits.
   bit released = 1'b0;
 
   initial begin
     #(2.0 * REG_PERIOD);
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
+    repeat (RESET_CORE_CYCLES) @(negedge clk_core);
+    rst_core_n = 1'b1;
     #(RESET_REG_CYCLES * REG_PERIOD);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
     released = 1'b1;
   end
 
   // CHECKS
-  // A domain is in reset from its second rising edge after the raw reset
+  // A domain's ports close at its second rising edge after the raw reset
   // falls. Outputs are read just after every rising edge from there on.
   int core_edges = 0;
   int reg_edges  = 0;
