@@ -482,14 +482,62 @@ Where requests meet
 Resets
 ------
 
-Each reset input passes a two-stage synchronizer on its own clock. A domain is
-in reset from the second rising edge of its clock after the raw reset falls to
-the second rising edge after it rises. The raw reset must stay low for at
-least four cycles of its clock, with the clock running. No port completes a
-transfer while the logic behind it is in reset: ``llr_ready``, ``desc_ready``
-and ``res_valid`` are low in every cycle of a core reset, and ``reg_ack`` is
-low during a register reset. Beats and descriptors that are taken in the two
-cycles before the core reset takes effect are lost with it.
+Each reset input passes a two-stage synchronizer on its own clock. The raw
+reset must stay low for at least four cycles of its clock, with the clock
+running. Edges below are rising edges of the domain's own clock, counted
+from the moment the raw reset falls or rises.
+
+The register port is in reset from the second edge after ``rst_reg_n``
+falls to the second edge after it rises, and ``reg_ack`` is low throughout.
+
+A core reset comes in two parts. The synchronized reset is a request, which
+closes the core's ports at once and tells the register port that a reset is
+coming. The core's registers are reset 16 cycles after the request, for as
+long as the request lasted, so that the register port can withdraw an
+unacknowledged access before any register changes. The derivation of the 16
+cycles is in :doc:`spec`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - State
+     - From the ``clk_core`` edge
+     - To the ``clk_core`` edge
+   * - ports closed
+     - 2nd after ``rst_core_n`` falls
+     - 18th after it rises
+   * - core in reset
+     - 18th after ``rst_core_n`` falls
+     - 18th after it rises
+
+While the ports are closed, ``llr_ready``, ``desc_ready`` and ``res_valid``
+are low and the core takes no register access. Beats and descriptors taken
+before the request, and results not yet taken, are lost with the reset.
+The core keeps running until its own reset starts, but nothing it does then
+reaches a port.
+
+``reg_ack`` never rises while the core is in reset. After the request it can
+still rise at the first four ``clk_reg`` edges, for an access that the core
+had finished before the request. From then on it stays low until the core
+reset has ended.
+
+An access meets a core reset in one of three states:
+
+- Not yet taken by the core, including one that the host starts during the
+  reset. The register port holds it and sends it once the core reset has
+  ended. It is acknowledged once.
+- Taken by the core but not acknowledged to the host when the register port
+  learns of the reset. The register port withdraws it and sends it again
+  once the core reset has ended. It is acknowledged once, so a write holds
+  its value after the reset and a read returns the value after the reset.
+- Acknowledged to the host within the first four ``clk_reg`` edges after the
+  request, or earlier. The access is complete, and a write is lost with the
+  reset.
+
+Note that a table write sent again after a core reset uses MAP_ROW, CRC_ROW
+and the map words as the reset left them, so it writes row 0. Firmware must
+load a table again when a core reset came during its load.
 
 .. list-table::
    :header-rows: 1
@@ -501,16 +549,12 @@ cycles before the core reset takes effect are lost with it.
      - every candidate in flight and every waiting descriptor is dropped
        without a result. Registers return to their reset values. SRAM
        contents, and so both tables, are kept. After the reset, ingest
-       drops beats until a beat with ``llr_first``. A register access that
-       the core took and acknowledged before the reset is lost if it was a
-       write. An access in flight when the reset starts is taken after the
-       reset, and acknowledged once. Note that the acknowledge of an
-       access that the core completed before the reset took effect is
-       already in the ``clk_reg`` synchronizer and can reach the host in
-       the first ``clk_reg`` cycles of the core reset
+       drops beats until a beat with ``llr_first``. A register access in
+       flight is taken, withdrawn or complete as listed above
    * - register reset alone
-     - the register port returns to idle with ``reg_ack`` low. The core
-       finishes an access it already took and does not acknowledge it.
-       The host must start again after the reset
+     - the register port returns to idle with ``reg_ack`` low, and drops an
+       access it was holding for a core reset. The core finishes an access
+       it already took and does not acknowledge it. The host must start
+       again after the reset
    * - both
      - as both rows above

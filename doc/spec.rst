@@ -211,17 +211,44 @@ Clocks and resets
 -----------------
 
 ``clk_core`` clocks every unit but the register port's front end, which is on
-``clk_reg``. The two clocks share no path except the register crossing. A
-request is a level from a ``clk_reg`` register, synchronized in two stages on
-``clk_core``, and the address, write flag and data are held in ``clk_reg``
-registers until the acknowledge returns. The acknowledge is a level from a
-``clk_core`` register, synchronized on ``clk_reg``, and the read data is held
-in ``clk_core`` registers while it is high.
+``clk_reg``. The two clocks share no path except the register crossing and
+the core reset notice. A request is a level from a ``clk_reg`` register,
+synchronized in two stages on ``clk_core``, and the address, write flag and
+data are held in ``clk_reg`` registers until the acknowledge returns. The
+acknowledge is a level from a ``clk_core`` register, synchronized on
+``clk_reg``, and the read data is held in ``clk_core`` registers while it is
+high.
 
 Each reset passes a two-stage synchronizer on its own clock, and registers use
 the synchronized reset synchronously, because the kit's scan flop has no
-asynchronous reset. ``test_mode`` selects the raw reset around each
-synchronizer. The reset rules at the ports are in :doc:`interface`.
+asynchronous reset. The register port's registers take the synchronized
+``rst_reg_n`` directly.
+
+The core's synchronized reset is a request. It closes the core's ports in
+the same cycle, and a ``clk_core`` register raises the reset notice, a level
+that the register port synchronizes in two stages. A 16-stage delay line
+repeats the request to the core's registers 16 cycles later, for as long as
+it lasted. The notice falls one cycle after the core's registers leave
+reset. While the register port sees the notice, it starts no access, raises
+no ``reg_ack`` and withdraws an access it has not acknowledged, which it
+sends again once the notice has fallen.
+
+The delay must outlast the last ``reg_ack`` that can rise before the
+register port sees the notice. From the request, that is:
+
+- 1.25 ns until the notice register rises,
+- 1.25 ns for the crossing, its maximum delay,
+- up to 5 ns until the next ``clk_reg`` edge, and 5 ns more when the first
+  stage goes metastable and keeps the old value,
+- 5 ns for the second stage, at whose edge ``reg_ack`` can still rise.
+
+The last rise is thus 17.5 ns after the request, at the fourth ``clk_reg``
+edge at the latest. The core's registers are reset from 20 ns (16 cycles)
+after the request, which leaves 2.5 ns.
+
+``test_mode`` selects the raw reset around each synchronizer and the delay
+line, both for the registers and for the ports. The reset rules at the ports
+are in :doc:`interface`.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
 clocks at 100 MHz, ``test_mode`` at 1, ``scan_en`` timed). Each decoder has a
