@@ -14,7 +14,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # CLOCK CROSSINGS
 # The register port is a four-phase handshake: each level passes a two-stage
-# synchronizer and the words it qualifies are held until it is answered. A
+# synchronizer and the words it qualifies are held until it is answered. The
+# core reset notice is one more such level, from clk_core to clk_reg. A
 # crossing path only needs to settle within one core period, and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
