@@ -181,10 +181,11 @@ bench:
 
 # The bench, its coverage and its mutants need only the sources, so CI runs
 # them beside the layout in a folder of their own.
-# B1's bench runs on its own RTL, the same files with the define RATHLIN_B1.
+# B1's bench runs on its own RTL and bench, the base's with eco/b1.patch applied.
 B1_CONFIG := signoff/$(DESIGN)_b1.toml
 function-checks:
 	$(run_signoff) --only lock,design,bench,coverage,mutants --out build/signoff/function; status=$$?; \
+	$(MAKE) --no-print-directory b1-src || status=1; \
 	signoff run $(B1_CONFIG) --only design,bench --out build/signoff/function_b1 || status=1; \
 	exit $$status
 

@@ -1,31 +1,31 @@
 {
   "top": "rathlin_pdec",
   "files": [
-    "rtl/pdec_pkg.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/sram_32x46.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_cell.sv",
-    "rtl/reset_sync.sv",
-    "rtl/reg_port.sv",
-    "rtl/regs.sv",
-    "rtl/desc_queue.sv",
-    "rtl/ingest.sv",
-    "rtl/cand_buf.sv",
-    "rtl/tables.sv",
-    "rtl/pre_pe.sv",
-    "rtl/pre_node_type.sv",
-    "rtl/pre_penalty.sv",
-    "rtl/pre_psum.sv",
-    "rtl/pre_crc_fetch.sv",
-    "rtl/predecoder.sv",
-    "rtl/sched.sv",
-    "rtl/traceback.sv",
-    "rtl/decoder.sv",
-    "rtl/output_unit.sv",
-    "rtl/rathlin_pdec.sv"
+    "build/rathlin_pdec_b1/src/rtl/pdec_pkg.sv",
+    "build/rathlin_pdec_b1/src/rtl/sram_256x128.sv",
+    "build/rathlin_pdec_b1/src/rtl/sram_64x256.sv",
+    "build/rathlin_pdec_b1/src/rtl/sram_256x32.sv",
+    "build/rathlin_pdec_b1/src/rtl/sram_32x46.sv",
+    "build/rathlin_pdec_b1/src/rtl/clock_gate.sv",
+    "build/rathlin_pdec_b1/src/rtl/sync_cell.sv",
+    "build/rathlin_pdec_b1/src/rtl/reset_sync.sv",
+    "build/rathlin_pdec_b1/src/rtl/reg_port.sv",
+    "build/rathlin_pdec_b1/src/rtl/regs.sv",
+    "build/rathlin_pdec_b1/src/rtl/desc_queue.sv",
+    "build/rathlin_pdec_b1/src/rtl/ingest.sv",
+    "build/rathlin_pdec_b1/src/rtl/cand_buf.sv",
+    "build/rathlin_pdec_b1/src/rtl/tables.sv",
+    "build/rathlin_pdec_b1/src/rtl/pre_pe.sv",
+    "build/rathlin_pdec_b1/src/rtl/pre_node_type.sv",
+    "build/rathlin_pdec_b1/src/rtl/pre_penalty.sv",
+    "build/rathlin_pdec_b1/src/rtl/pre_psum.sv",
+    "build/rathlin_pdec_b1/src/rtl/pre_crc_fetch.sv",
+    "build/rathlin_pdec_b1/src/rtl/predecoder.sv",
+    "build/rathlin_pdec_b1/src/rtl/sched.sv",
+    "build/rathlin_pdec_b1/src/rtl/traceback.sv",
+    "build/rathlin_pdec_b1/src/rtl/decoder.sv",
+    "build/rathlin_pdec_b1/src/rtl/output_unit.sv",
+    "build/rathlin_pdec_b1/src/rtl/rathlin_pdec.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,22 +52,16 @@
       "sync": false
     }
   ],
-  "defines": [
-    "RATHLIN_B1"
-  ],
   "bench": {
     "top": "rathlin_pdec_tb",
     "files": [
-      "tb/rathlin_pdec_tb.sv"
+      "build/rathlin_pdec_b1/src/tb/rathlin_pdec_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/rathlin_pdec_b1/src/tb"
     ],
     "data": [
       "tests/cases"
-    ],
-    "defines": [
-      "RATHLIN_B1"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -9,26 +9,27 @@ cells that the base already holds. The rules themselves are given in
 RTL
 ---
 
-B1 is the RTL of the base read with the define ``RATHLIN_B1``. The top
-passes it on as the parameter ``B1`` to the pre-decoder and the registers.
-Without the define, synthesis gives a netlist byte for byte equal to the
-base's, so the base stays as it was frozen.
+B1 is the base RTL with ``eco/b1.patch`` applied. ``make b1-src`` copies
+``rtl/`` and ``tb/`` to ``build/rathlin_pdec_b1/src`` and applies the patch
+there, so the frozen files stay as they are and ``make`` still rebuilds the
+base's database from them. The patch touches the pre-decoder, the registers
+and one line of the bench package (``B1`` set to 1).
 
-- Metric stop. The compare of ``better_metric_q`` with ``stop_threshold``
-  is registered every core cycle in ``metric_over_q``, on the ungated clock,
-  and joins the stop decision at a parity step. A 10-bit ripple compare
-  built from spares does not fit the cycle ahead of the stop decision (R10
-  in :doc:`design_review`). The register costs nothing in behaviour,
-  because ``better_metric_q`` is loaded only at a level-2 step and
-  ``l2_now`` is never high two cycles in a row. A new threshold takes effect
-  a cycle later.
+- Metric stop. The compare of ``better_metric_q`` (path 0's metric
+  saturated at 1023) with ``stop_threshold`` is registered every core cycle
+  in ``metric_over_q``, on the ungated clock, and joins the stop decision at
+  a parity step. A 10-bit ripple compare built from spares does not fit the
+  cycle ahead of the stop decision (R10 in :doc:`design_review`). The
+  register costs nothing in behaviour, because ``better_metric_q`` is loaded
+  only at a level-2 step and ``l2_now`` is never high two cycles in a row.
+  A new threshold takes effect a cycle later.
 - Deadline flag. ``deadline_flag`` in the registers is set by
   ``ev_deadline_drop``, which the base already brings to the registers, and
   reads as STATUS bit 2.
 
-``designs/rathlin_pdec_b1.json`` names the define for the RTL and the
-testbench, and adds the run ``metric_stop``. The base bench runs it as well,
-and there it checks that STOP_THRESHOLD changes nothing.
+``designs/rathlin_pdec_b1.json`` names the patched copy for the RTL and the
+testbench. The base bench runs every B1 run as well, and there it checks that
+STOP_THRESHOLD changes nothing.
 
 Layout change
 -------------

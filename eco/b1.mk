@@ -12,7 +12,7 @@ XOR_CHECK ?= scripts/check_xor.py
 
 # The base's logs, stamps and results become the B1 folder's inside these
 # rules only. Private keeps the base stages that they wait for as they are.
-B1_TARGETS := b1 b1-eco b1-gds b1-spares b1-hints b1-equiv b1-xor b1-views
+B1_TARGETS := b1 b1-src b1-eco b1-gds b1-spares b1-hints b1-equiv b1-xor b1-views
 $(B1_TARGETS): private RESULTS := $(B1_RESULTS)
 $(B1_TARGETS): private LOGS := $(B1_RESULTS)/logs
 $(B1_TARGETS): private STAMPS := $(B1_RESULTS)/stamps
@@ -20,6 +20,18 @@ $(B1_TARGETS): private STAMPS := $(B1_RESULTS)/stamps
 .PHONY: $(B1_TARGETS)
 
 b1: b1-gds b1-spares b1-equiv b1-xor
+
+# SOURCES
+# The B1 RTL and bench are the base's with eco/b1.patch applied, in a copy,
+# so that the frozen files stay as they are.
+B1_SRC := $(B1_RESULTS)/src
+B1_PATCH := eco/b1.patch
+B1_RTL_FILES := $(addprefix $(B1_SRC)/,$(RTL_FILES))
+
+b1-src:
+	$(call stage,src_b1,$(RTL_FILES) $(sort $(wildcard tb/*)) $(B1_PATCH),'',$(B1_RTL_FILES) $(B1_SRC)/tb/rathlin_pdec_tb.sv,\
+	  rm -rf $(B1_SRC); mkdir -p $(B1_SRC); cp -r rtl tb $(B1_SRC)/; \
+	  patch -s -p1 -d $(B1_SRC) --no-backup-if-mismatch < $(B1_PATCH))
 
 b1-eco: $(B1_BASE_STAGES)
 	$(call stage,eco_b1,$(BASE_RESULTS)/6_final.odb eco/b1.tcl eco/logic.tcl $(FLOW_HELPERS) $(SDC_FILES),\
@@ -54,14 +66,14 @@ b1-spares: b1-eco
 # the two new registers take those names in the checker's copy of the netlist.
 B1_SYNTH_DIR := $(B1_RESULTS)/synth
 
-b1-hints:
-	$(call stage,hints_b1,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/b1.mk,\
+b1-hints: b1-src
+	$(call stage,hints_b1,$(B1_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/b1.mk,\
 	  '$(DEC_PES) $(SYNTH_SETTINGS) $(SYNTH_VERSION)',$(B1_SYNTH_DIR)/1_synth.v $(B1_SYNTH_DIR)/synth_stages/hints.lec,\
 	  rm -rf $(B1_SYNTH_DIR); $(call run_synth_b1,$(B1_SYNTH_DIR)))
 
 b1-equiv: b1-eco b1-hints
 	$(call stage,equiv_b1,$(addprefix $(B1_RESULTS)/,6_final.odb eco_registers.txt) $(B1_SYNTH_DIR)/1_synth.v \
-	  $(B1_SYNTH_DIR)/synth_stages/hints.lec $(RTL_FILES) tools/tools.mk tools/b1.mk tools/drop_port.py \
+	  $(B1_SYNTH_DIR)/synth_stages/hints.lec $(B1_RTL_FILES) tools/tools.mk tools/b1.mk tools/drop_port.py \
 	  eco/register_names.py,\
 	  '$(DEC_PES) $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)',$(B1_EQUIV_DIR)/report.json,\
 	  rm -rf $(B1_EQUIV_DIR); mkdir -p $(B1_EQUIV_DIR)/in/lib; \

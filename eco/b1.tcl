@@ -429,11 +429,16 @@ set keep [gate $keep_gate [list A1 $status_write A2 $write_bit B $flag_n] b1_fla
 set keep_n [gate [take_spare inv $point] [list A $keep] b1_flag_keep_n]
 set next_gate [take_spare aoi21 [centre $flag]]
 set point [centre $next_gate]
-set drop_n [nearest_polarity [register_nets $drop $drop_polarity] 1 $point]
+# The drop register's output already has several loads, and one more long
+# wire on it broke the slew limit at the slow corner. Two spare inverters
+# take it instead: the first beside the register, the second beside the gate.
+set drop_near [nearest_polarity [register_nets $drop $drop_polarity] 1 [centre $drop]]
 set reset [nearest_polarity [repeated_nets $core_reset_n 12] 1 $point]
-if {$drop_n eq "" || $reset eq ""} {
+if {$drop_near eq "" || $reset eq ""} {
   eco_fail "no net carries ~ev_deadline_drop or the core reset"
 }
+set drop_copy [gate [take_spare inv [centre $drop]] [list A $drop_near] b1_deadline_drop]
+set drop_n [gate [take_spare inv $point] [list A $drop_copy] b1_deadline_drop_n]
 set next [gate $next_gate [list A1 $drop_n A2 $keep_n B $reset] b1_flag_next]
 connect $flag D $next
 

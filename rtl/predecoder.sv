@@ -1,9 +1,7 @@
 // Two-path list pre-decoder with rate-0 and repetition pruning and distributed-CRC early stop.
 module predecoder
   import pdec_pkg::*;
-#(
-  parameter bit B1 = 1'b0                      // B1 stepping: metric stop
-) (
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -729,24 +727,10 @@ module predecoder
   assign better_metric = better_metric_q;
 
   // STOP DECISION
-  // Stop once both surviving children have failed a parity check. B1 also stops at a
-  // parity step when the better metric is above the threshold. The compare is registered
-  // on the free-running clock, because a 10-bit ripple compare does not fit the cycle
-  // ahead of the stop decision. It stays exact because better_metric_q is loaded only
-  // at a level-2 step and l2_now is never high two cycles in a row.
-  logic metric_over_q;
-
-  if (B1) begin : g_metric_stop
-    always_ff @(posedge clk)
-      metric_over_q <= better_metric_q > stop_threshold;
-  end else begin : g_no_metric_stop
-    assign metric_over_q = 1'b0;
-  end
-
-  assign stop_decision = (l2_now && l2_parity
-                          && |(rank0 & (child_failed_q | child_inactive_q))
-                          && |(rank1 & (child_failed_q | child_inactive_q)))
-                      || (l2_now && l2_parity && metric_over_q);
+  // Stop once both surviving children have failed a parity check.
+  assign stop_decision = l2_now && l2_parity
+                      && |(rank0 & (child_failed_q | child_inactive_q))
+                      && |(rank1 & (child_failed_q | child_inactive_q));
 
   always_ff @(posedge gclk) begin
     if (starting) begin

@@ -43,13 +43,6 @@ module rathlin_pdec
   output logic [159:0] res_data
 );
 
-  // STEPPING
-`ifdef RATHLIN_B1
-  localparam bit B1 = 1'b1;
-`else
-  localparam bit B1 = 1'b0;
-`endif
-
   // RESETS
   // The core's registers are reset 16 cycles after the request closes its
   // ports, so that the register port sees the notice before any state is lost.
@@ -130,9 +123,7 @@ module rathlin_pdec
   logic [31:0]  crc_wr_data;
   logic         crc_wr_done;
 
-  regs #(
-    .B1 (B1)
-  ) u_regs (
+  regs u_regs (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .ports_open        (core_open),
@@ -363,9 +354,7 @@ module rathlin_pdec
   cand_t       surv_cand;
   logic [PRE_METRIC_W-1:0] surv_metric;
 
-  predecoder #(
-    .B1 (B1)
-  ) u_predecoder (
+  predecoder u_predecoder (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

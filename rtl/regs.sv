@@ -1,7 +1,5 @@
 // Core registers, time base and the core side of the register crossing.
-module regs #(
-  parameter bit B1 = 1'b0                      // B1 stepping: deadline flag
-) (
+module regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ports_open,             // low from a reset request to the end of the reset
@@ -139,11 +137,10 @@ module regs #(
   end
 
   // STATUS
-  // bit 2 is the deadline flag in B1, and reads 0 in the base
+  // bit 2 is reserved for the B1 deadline flag and reads 0
   logic       status_read;
   logic       status_write;
   logic [1:0] status;
-  logic       deadline_flag;
 
   assign status_read  = access & ~xreg_wr & sel_status;
   assign status_write = write & sel_status;
@@ -162,19 +159,6 @@ module regs #(
       else if (status_write && xreg_wdata[1])
         status[1] <= 1'b0;
     end
-  end
-
-  if (B1) begin : g_deadline_flag
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        deadline_flag <= 1'b0;
-      else if (ev_deadline_drop)
-        deadline_flag <= 1'b1;
-      else if (status_write && xreg_wdata[2])
-        deadline_flag <= 1'b0;
-    end
-  end else begin : g_no_deadline_flag
-    assign deadline_flag = 1'b0;
   end
 
   // CONTROL REGISTERS
@@ -292,7 +276,7 @@ module regs #(
     if (sel_id)
       read_value = BLOCK_ID;
     if (status_read)
-      read_value = {29'd0, deadline_flag, status};
+      read_value = {30'd0, status};
     if (sel_stop)
       read_value = {22'd0, stop_threshold};
     if (sel_dec_time)

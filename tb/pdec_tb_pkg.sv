@@ -4,11 +4,7 @@
 package pdec_tb_pkg;
 
   // STEPPING
-`ifdef RATHLIN_B1
-  localparam bit B1 = 1'b1;
-`else
   localparam bit B1 = 1'b0;
-`endif
 
   // REGISTERS
   localparam logic [15:0] REG_ID             = 16'h000;
