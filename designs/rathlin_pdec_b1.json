@@ -69,10 +69,10 @@
       "+test=basic",
       "+test=r1_rate_matching",
       "+test=r2_crc_table",
-      "+test=noise",
+      "+test=noise +then=wide_metric",
       "+test=deadline",
       "+test=backpressure",
-      "+test=r5_core_reset",
+      "+test=r5_core_reset +then=r6_reset_ack",
       "+test=r6_reg_crossing",
       "+test=r8_reset_ports",
       "+test=discard",

@@ -62,6 +62,11 @@ from = ["u_reg_port.core_req", "u_regs.xreg_ack"]
 reason = "four-phase register handshake, request and acknowledge levels"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.notice"]
+reason = "core reset notice, a level held from the reset request until the core has left reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.core_wr", "u_reg_port.core_addr", "u_reg_port.core_wdata", "u_regs.xreg_rdata"]
 reason = "held while the request or acknowledge is in flight"
