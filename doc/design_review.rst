@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by reviewers who took no part in it. Each finding below came with a failing
-case, and the plan was changed as the fix column says. The last column names
+The plan was reviewed against the requirements before design work started.
+Each finding below came with a failing case, and the plan was changed as the
+fix column says. The last column names
 the test or run that covers the finding, and its state in the README's table
 of results.
 
@@ -63,7 +63,8 @@ of results.
      - serious
      - each access acknowledged exactly once and never during a core reset,
        with the outcome of each case stated in :doc:`interface`
-     - bench run ``test=r6_reg_crossing``
+     - bench runs ``test=r6_reg_crossing`` and, since S5 below,
+       ``test=r5_core_reset +then=r6_reset_ack``
    * - R7
      - ``scan_en`` held by case analysis in both modes keeps an inserted
        enable at one value in every mode, and with SE at 1 the timer passes
@@ -102,9 +103,9 @@ of results.
        of slack there
      - ``make b1`` on the routed base: the registered compare, with the
        router's setup +39.5 ps at the slow corner after the change, and the
-       B1 sign-off run (``runs/b1_first.rst``). The RTL change is in
-       ``rtl/`` under the define ``RATHLIN_B1`` rather than a patch, so
-       that both revisions build from one checkout (:doc:`stepping`)
+       B1 sign-off run (``runs/b1_first.rst``). The RTL change is
+       ``eco/b1.patch``, applied to a copy by ``make b1-src``
+       (:doc:`stepping`)
    * - R11
      - a turned macro has vertical M4 supply pins, parallel to M5, so no
        stripe reaches them
@@ -121,3 +122,76 @@ of results.
        (density cap of about 60%)
      - the first placement's congestion figures and picture
        (``runs/placement_trial.rst``)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases below,
+again without a run. Each got a directed run or check on the design as it
+stood. Where it failed, the design was changed at the cause and the run kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 25 25
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix or rule
+     - Covered by
+   * - S1
+     - a block that comes after its descriptor expired, or after a core
+       reset erased it, takes a candidate slot that nothing frees, and 16
+       of them hang ingest; a reused tag pairs the late block with the new
+       descriptor
+     - held already for the slots, rule added for the tags
+     - ingest looks the tag up at the first beat and drops a block with no
+       waiting descriptor without taking a slot. The host rule on tag
+       reuse is now in :doc:`interface`
+     - S1_RUN
+   * - S2
+     - saturating 10-bit (pre-decoder) and 12-bit (full decoder) metrics
+       tie on a decodable low-rate candidate with many wrong signs, so the
+       tie rule picks the bits and the candidate is stopped or fails its
+       CRC
+     - failed, fixed
+     - path metrics, penalties and the scheduler's survivor order are
+       16-bit and never saturate for N <= 512; PRE_METRIC and the B1
+       compare read a copy saturated at 1023
+     - bench run ``test=noise +then=wide_metric`` (eight cases with metrics
+       from 1,326 to 5,793), which failed on the earlier RTL with every
+       case STOPPED
+   * - S3
+     - in B1 the registered compare still holds the last candidate's
+       result when the next one starts, and stops it
+     - held already
+     - the B1 term counts only at a parity step of the running candidate,
+       and the metric register is cleared at each start, many cycles
+       before the first parity step
+     - S3_RUN
+   * - S4
+     - a threshold that resets to 0 makes B1 stop almost every valid
+       candidate until firmware writes it
+     - held already
+     - STOP_THRESHOLD resets to 0x3FF, which a metric saturated at 1023
+       never exceeds
+     - S4_RUN
+   * - S5
+     - a write acknowledged by the core just before a core reset reaches
+       the host as ``reg_ack`` during the reset, and its value is gone
+     - failed, fixed
+     - the synchronized reset is a request that closes the ports and sends
+       a notice to the register port; the core's registers are reset 16
+       cycles later. The register port withholds ``reg_ack`` and sends an
+       unacknowledged access again after the reset (:doc:`interface`)
+     - bench run ``test=r5_core_reset +then=r6_reset_ack`` (56 trials),
+       which failed on the earlier RTL, and the ``reg_ack`` assertion in
+       every run
+   * - S6
+     - the ``llr_ready`` output budget leaves about 400 ps from the clock
+       pin, and the tree's insertion delay takes most of it
+     - held already
+     - sign-off times every port path with the propagated clock tree and
+       extracted wires
+     - S6_RUN
+

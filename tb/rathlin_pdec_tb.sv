@@ -1279,32 +1279,40 @@ module rathlin_pdec_tb;
   // until the release. They must then leave it lowest metric first, so the last three
   // results come in falling case order. Tied metrics would send them in slot order.
   task automatic test_wide_metric();
+    int    base;
+    int    decoded;
     int    first;
     int    last;
     string order;
 
+    // the group may follow another run's cases, so it is worked on by index
+    base = cases.size();
     load_group("wide_metric");
-    if (cases.size() < 7 || count_status(ST_DECODED) != cases.size())
-      fail($sformatf("wide_metric holds %0d cases, %0d of them DECODED", cases.size(), count_status(ST_DECODED)));
-    foreach (cases[i])
+    decoded = 0;
+    for (int i = base; i < cases.size(); i++)
+      if (cases[i].status == ST_DECODED)
+        decoded++;
+    if (cases.size() - base < 7 || decoded != cases.size() - base)
+      fail($sformatf("wide_metric holds %0d cases, %0d of them DECODED", cases.size() - base, decoded));
+    for (int i = base; i < cases.size(); i++)
       if (!cases[i].transmitted || cases[i].pre_metric != 10'h3FF)
-        fail($sformatf("wide_metric case %0d: transmitted %0d, pre-decoder metric %0d", i,
+        fail($sformatf("wide_metric case %0d: transmitted %0d, pre-decoder metric %0d", i - base,
                        cases[i].transmitted, cases[i].pre_metric));
     start_up();
     load_tables();
 
     // PRE_METRIC holds the saturated copy
-    void'(send_case(0));
+    void'(send_case(base));
     wait_results();
     reg_expect(REG_PRE_METRIC, 32'h3FF, '1, "PRE_METRIC after a metric above 1,023");
 
     // survivors held back together
     res_hold_low = 1'b1;
     first = result_cases.size();
-    send_all();
+    send_all(base);
     while (!drained())
       @(posedge clk_core);
-    wait_cycles(cases.size() * 1300);
+    wait_cycles((cases.size() - base) * 1300);
     res_hold_low = 1'b0;
     wait_results();
 
@@ -1313,8 +1321,8 @@ module rathlin_pdec_tb;
     for (int r = first; r <= last; r++)
       order = {order, $sformatf(" %0d", result_cases[r])};
     info({"cases in result order:", order});
-    if (last - first + 1 != cases.size())
-      fail($sformatf("%0d results for %0d wide_metric cases", last - first + 1, cases.size()));
+    if (last - first + 1 != cases.size() - base)
+      fail($sformatf("%0d results for %0d wide_metric cases", last - first + 1, cases.size() - base));
     else if (!(result_cases[last - 2] > result_cases[last - 1] && result_cases[last - 1] > result_cases[last]))
       fail($sformatf("the last three survivors left in case order %0d, %0d, %0d, not lowest metric first",
                      result_cases[last - 2], result_cases[last - 1], result_cases[last]));
