@@ -48,15 +48,24 @@ set child_failed [eco_registers {^u_predecoder\.child_failed_q\[(\d+)\]\$} 4]
 set child_inactive [eco_registers {^u_predecoder\.child_inactive_q\[(\d+)\]\$} 4]
 set l2_info [eco_register {^u_predecoder\.l2_info\$}]
 
-# Base stop rule from the registers, as in rtl/predecoder.sv
+# Base stop rule from the registers, as in rtl/predecoder.sv. These
+# registers have no reset, so the polarity in which synthesis stored each
+# of them is found below, against the gate that computes the rule.
+set rule_registers [concat $child_wins $child_failed $child_inactive [list $l2_info]]
+set rule_polarity [lrepeat [llength $rule_registers] 0]
+
+proc rule_word {inst} {
+  return [register_word $inst [lindex $::rule_polarity [lsearch -exact $::rule_registers $inst]]]
+}
+
 proc stop_rule {} {
   foreach inst $::child_wins {
-    lappend w [register_word $inst 0]
+    lappend w [rule_word $inst]
   }
   lassign $w w0 w1 w2 w3 w4 w5
   set wins [list [list $w0 $w1 $w2] [list [invert $w0] $w3 $w4] \
     [list [invert $w1] [invert $w3] $w5] [list [invert $w2] [invert $w4] [invert $w5]]]
-  set info [register_word $::l2_info 0]
+  set info [rule_word $::l2_info]
   set first 0
   set second 0
   for {set c 0} {$c < 4} {incr c} {
@@ -65,7 +74,7 @@ proc stop_rule {} {
     set two [expr {($a & $b & ~$d) | ($a & ~$b & $d) | (~$a & $b & $d)}]
     set rank0 [expr {($info & $all) | ($c == 0 ? [invert $info] : 0)}]
     set rank1 [expr {($info & $two) | ($c == 2 ? [invert $info] : 0)}]
-    set done [expr {[register_word [lindex $::child_failed $c] 0] | [register_word [lindex $::child_inactive $c] 0]}]
+    set done [expr {[rule_word [lindex $::child_failed $c]] | [rule_word [lindex $::child_inactive $c]]}]
     set first [expr {$first | ($rank0 & $done)}]
     set second [expr {$second | ($rank1 & $done)}]
   }
@@ -74,68 +83,105 @@ proc stop_rule {} {
   return [expr {$now & $parity & $first & $second & $::sim_mask}]
 }
 
+# Both children of a path load the same !active, so child_inactive_q[0] and
+# [1], and [2] and [3], always hold one value, and synthesis relies on it.
+# Random words keep that.
+proc sim_pairs {} {
+  foreach {first second} {0 1 2 3} {
+    sim_force [pin_net [lindex $::child_inactive $second] QN] [sim [pin_net [lindex $::child_inactive $first] QN]]
+  }
+}
+
+proc ones {word} {
+  set count 0
+  while {$word != 0} {
+    incr count [expr {$word & 1}]
+    set word [expr {$word >> 1}]
+  }
+  return $count
+}
+
+# Polarities that make the rule's complement equal a gate's output on one
+# random set, by flipping one register at a time while that lowers the
+# mismatches; then checked on two more sets.
+proc rule_matches {out} {
+  set ::rule_polarity [lrepeat [llength $::rule_registers] 0]
+  sim_start 21
+  sim_pairs
+  set word [sim $out]
+  set best [ones [expr {$word ^ [invert [stop_rule]]}]]
+  set improved 1
+  while {$best > 0 && $improved} {
+    set improved 0
+    for {set k 0} {$k < [llength $::rule_registers]} {incr k} {
+      lset ::rule_polarity $k [expr {1 - [lindex $::rule_polarity $k]}]
+      set count [ones [expr {$word ^ [invert [stop_rule]]}]]
+      if {$count < $best} {
+        set best $count
+        set improved 1
+      } else {
+        lset ::rule_polarity $k [expr {1 - [lindex $::rule_polarity $k]}]
+      }
+    }
+  }
+  if {$best > 0} {
+    return 0
+  }
+  foreach seed {22 23} {
+    sim_start $seed
+    sim_pairs
+    if {[sim $out] != [invert [stop_rule]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set l2_nets {}
 foreach inst [list $l2_now $l2_parity] {
   foreach item [repeated_nets [pin_net $inst QN]] {
     lappend l2_nets [[lindex $item 0] getName]
   }
 }
+# The gate is searched for up to three gates behind l2_now and l2_parity,
+# because synthesis may split the rule over several.
 set stop_gate ""
-foreach name [lsort -unique $l2_nets] {
-  foreach iterm [loads [$block findNet $name]] {
-    set inst [$iterm getInst]
-    if {[is_repeater [$inst getMaster]] || [string match spare_* [$inst getName]]} {
-      continue
-    }
-    set out [pin_net $inst [output_pin $inst]]
-    set match 1
-    foreach seed {21 22 23} {
-      sim_start $seed
-      if {[sim $out] != [invert [stop_rule]]} {
-        set match 0
+set frontier [lsort -unique $l2_nets]
+set visited {}
+for {set depth 1} {$depth <= 3 && $stop_gate eq ""} {incr depth} {
+  set next {}
+  foreach name $frontier {
+    foreach iterm [loads [$block findNet $name]] {
+      set inst [$iterm getInst]
+      if {[$inst getName] in $visited || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      lappend visited [$inst getName]
+      set pin [output_pin_of_master [$inst getMaster]]
+      if {$pin eq "" || [sim_template [[$inst getMaster] getName] $pin] eq ""} {
+        continue
+      }
+      set out [pin_net $inst $pin]
+      lappend next [$out getName]
+      if {![is_repeater [$inst getMaster]] && [rule_matches $out]} {
+        set stop_gate $inst
         break
       }
     }
-    if {$match} {
-      set stop_gate $inst
+    if {$stop_gate ne ""} {
       break
     }
   }
-  if {$stop_gate ne ""} {
-    break
-  }
+  set frontier [lsort -unique $next]
 }
 if {$stop_gate eq ""} {
   eco_fail "no gate computes the complement of the base stop rule"
 }
-
-# Its inputs other than l2_now and l2_parity must be OR-ed in as they are,
-# so that the two of them together are the complement of both children failed.
 set stop_out [pin_net $stop_gate [output_pin $stop_gate]]
-set failed_pins {}
-foreach iterm [$stop_gate getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getNet] getName] ni $l2_nets} {
-    lappend failed_pins [[$iterm getMTerm] getName]
-  }
-}
-if {[llength $failed_pins] != 2} {
-  eco_fail "[$stop_gate getName] has [llength $failed_pins] inputs besides l2_now and l2_parity, 2 expected"
-}
-lassign $failed_pins first_pin second_pin
-set first_failed [pin_net $stop_gate $first_pin]
-set second_failed [pin_net $stop_gate $second_pin]
-foreach seed {24 25} {
-  sim_start $seed
-  set expected [expr {[invert [register_word $l2_now 0]] | [invert [register_word $l2_parity 0]] |
-                      [sim $first_failed] | [sim $second_failed]}]
-  if {[sim $stop_out] != $expected} {
-    eco_fail "[$stop_gate getName] is not an OR of its inputs"
-  }
-}
 set anchor [centre $stop_gate]
 set anchor_name [plain_name $stop_gate]
 puts "eco: metric stop term [$stop_gate getName] ([[$stop_gate getMaster] getName]), output [$stop_out getName],\
-  children failed on $first_pin and $second_pin"
+  register polarities $rule_polarity"
 
 # Comparator better_metric_q > stop_threshold: a carry chain of
 # MAJ(metric, ~threshold, carry) from bit 0 up. Bit 0 gives the inverted
@@ -172,23 +218,122 @@ set greater $carry
 
 # metric_over_q: the compare registered on clk_core, in a spare scan flop
 # that keeps its clock leaf and scan chain. It stores the true value, so its
-# QN needs an inverter before the join.
+# QN is ~metric_over_q.
 set over_reg [take_spare sdfh $anchor on_core_clock]
 connect $over_reg D $greater
 incr gates(metric)
 lappend new_registers [list [$over_reg getName] u_predecoder.metric_over_q]
 set over_n [pin_net $over_reg QN]
-set over [gate [take_spare inv [centre $over_reg]] [list A $over_n] b1_metric_over]
 
-# Join: the gate's two children-failed inputs become one, ~(failed | over),
-# and the freed input is tied low.
-set both_gate [take_spare nor2 $anchor]
-set both_failed [gate $both_gate [list A $first_failed B $second_failed] b1_children_failed]
-set cause_gate [take_spare nor2 $anchor]
-set cause_n [gate $cause_gate [list A $both_failed B $over] b1_stop_cause_n]
-regexp {^spare_(\d+)_} [$cause_gate getName] -> cause_module
-connect $stop_gate $first_pin $cause_n
-connect $stop_gate $second_pin [$block findNet spare_${cause_module}_low]
+# Join. The stop gate's output is ~stop, and B1 needs
+# ~(stop | (l2_now & l2_parity & metric_over_q)). Where one input of the gate
+# enters only through an AND with the rest of the rule, that input is ANDed
+# with ~metric_over_q (a NAND2 and an inverter). Each input is tried and the
+# result simulated against the B1 rule; the first that holds is kept.
+proc stop_b1_rule {} {
+  return [expr {[stop_rule] | ([register_word $::l2_now 0] & [register_word $::l2_parity 0] &
+                               [invert [sim $::over_n]])}]
+}
+
+# A gate's output with one input replaced by a word
+proc gate_with {inst pin word} {
+  set template [sim_template [[$inst getMaster] getName] [output_pin $inst]]
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set value([[$input getMTerm] getName]) [sim [$input getNet]]
+    }
+  }
+  set value($pin) $word
+  return [expr "($template) & \$::sim_mask"]
+}
+
+# The stop term when one input of a gate in its cone is ANDed with
+# ~metric_over_q, against the B1 rule
+proc join_holds {inst pin} {
+  set out [pin_net $inst [output_pin $inst]]
+  for {set seed 26} {$seed < 30} {incr seed} {
+    sim_start $seed
+    sim_pairs
+    set held [expr {[sim [pin_net $inst $pin]] & [sim $::over_n]}]
+    sim_force $out [gate_with $inst $pin $held]
+    if {[sim $::stop_out] != [invert [stop_b1_rule]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Gates whose output reaches nothing but the stop gate, up to two levels in
+set join_gates [list $stop_gate]
+set level [list $stop_gate]
+for {set depth 1} {$depth <= 2} {incr depth} {
+  set next {}
+  foreach inst $level {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [driver [$iterm getNet]]
+      if {$source eq ""} {
+        continue
+      }
+      set source [$source getInst]
+      set private 1
+      foreach load [loads [$iterm getNet]] {
+        if {[$load getInst] ni $join_gates} {
+          set private 0
+        }
+      }
+      if {$private && $source ni $join_gates && [sim_template [[$source getMaster] getName] [output_pin $source]] ne ""} {
+        lappend join_gates $source
+        lappend next $source
+      }
+    }
+  }
+  set level $next
+}
+
+set join_inst ""
+set join_pin ""
+foreach inst $join_gates {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [join_holds $inst [[$iterm getMTerm] getName]]} {
+      set join_inst $inst
+      set join_pin [[$iterm getMTerm] getName]
+      break
+    }
+  }
+  if {$join_inst ne ""} {
+    break
+  }
+}
+if {$join_inst ne ""} {
+  set join_nand [take_spare nand2 [centre $join_inst]]
+  set held_n [gate $join_nand [list A [pin_net $join_inst $join_pin] B $over_n] b1_stop_hold_n]
+  set held [gate [take_spare inv [centre $join_nand]] [list A $held_n] b1_stop_hold]
+  connect $join_inst $join_pin $held
+  puts "eco: metric stop joins [$join_inst getName]/$join_pin ([[$join_inst getMaster] getName])"
+} else {
+  # Where no such input exists, the term is rebuilt at the output:
+  # ~stop' = AOI21(metric_over_q, l2_now & l2_parity, stop), and every load
+  # of the old output moves to it.
+  set old_loads [loads $stop_out]
+  set over [gate [take_spare inv [centre $over_reg]] [list A $over_n] b1_metric_over]
+  set now_n [nearest_polarity [register_nets $l2_now 0] 1 $anchor]
+  set parity_n [nearest_polarity [register_nets $l2_parity 0] 1 $anchor]
+  if {$now_n eq "" || $parity_n eq ""} {
+    eco_fail "no net carries ~l2_now or ~l2_parity"
+  }
+  set parity_step [gate [take_spare nor2 $anchor] [list A $now_n B $parity_n] b1_parity_step]
+  set stop_true [gate [take_spare inv $anchor] [list A $stop_out] b1_base_stop]
+  set stop_new [gate [take_spare aoi21 $anchor] [list A1 $over A2 $parity_step B $stop_true] b1_stop_n]
+  foreach iterm $old_loads {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $stop_new
+  }
+  puts "eco: metric stop rebuilt after [$stop_gate getName], [llength $old_loads] loads moved"
+  set stop_out $stop_new
+}
 
 # Check: the register's D against the compare, with cases that share high
 # bits so that every bit of the chain decides some of them, and the new stop
@@ -196,6 +341,7 @@ connect $stop_gate $second_pin [$block findNet spare_${cause_module}_low]
 proc check_metric_stop {} {
   for {set seed 31} {$seed < 35} {incr seed} {
     sim_start $seed
+    sim_pairs
     set metric_bits {}
     set threshold_bits {}
     for {set lane 0} {$lane < $::sim_width} {incr lane} {
@@ -219,10 +365,7 @@ proc check_metric_stop {} {
     if {[sim [pin_net $::over_reg D]] != ($greater & $::sim_mask)} {
       return 0
     }
-    set over [invert [sim $::over_n]]
-    set stop [expr {[register_word $::l2_now 0] & [register_word $::l2_parity 0] &
-                    ([invert [expr {[sim $::first_failed] | [sim $::second_failed]}]] | $over)}]
-    if {[sim $::stop_out] != [invert $stop]} {
+    if {[sim $::stop_out] != [invert [stop_b1_rule]]} {
       return 0
     }
   }
@@ -248,6 +391,7 @@ set address_regs [eco_registers {^u_reg_port\.core_addr\[(\d+)\]\$} 14]
 set req_seen [eco_register {^u_regs\.u_req_sync\.stage2\$}]
 set ack [eco_register {^u_regs\.xreg_ack\$}]
 set table_wait [eco_register {^u_regs\.table_wait\$}]
+set ports_open [pin_net [eco_register {^u_core_reset_sync\..*u_open_bypass$}] Y]
 set drop_polarity [register_polarity $drop $core_reset_n 0]
 foreach inst [concat $status_regs [list $req_seen $ack $table_wait]] {
   if {[register_polarity $inst $core_reset_n 0]} {
@@ -289,7 +433,7 @@ proc sim_addresses {seed} {
 
 proc access_word {} {
   return [expr {[register_word $::req_seen 0] & [invert [register_word $::ack 0]] &
-                [invert [register_word $::table_wait 0]]}]
+                [invert [register_word $::table_wait 0]] & [sim $::ports_open]}]
 }
 
 # status_write = access & xreg_wr & (word == 1), from the fan-in of status
@@ -325,6 +469,7 @@ proc read_enabled {seed} {
   sim_force [pin_net $::ack QN] $::sim_mask
   sim_force [pin_net $::table_wait QN] $::sim_mask
   sim_force [pin_net $::write_reg QN] $::sim_mask
+  sim_force $::ports_open $::sim_mask
   return $select
 }
 set read_d [pin_net $read_reg D]
