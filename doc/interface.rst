@@ -186,8 +186,16 @@ blocks. ``desc_ready`` is low while all 32 entries are in use.
      -
      - not used
 
-Two descriptors waiting with the same tag are legal. A block pairs with the
-one that was accepted first.
+A tag can be given to a new descriptor only once the last descriptor with
+that tag is done at the port. That descriptor is done when its block has been
+taken whole, from ``llr_first`` to ``llr_last`` on beat N/16 - 1, or when it
+has had its result or was lost in a core reset and no beat of its block is
+left to send. With this rule, and each descriptor accepted before its block,
+a block never pairs with a descriptor other than its own, even when it
+arrives after its descriptor has expired or was erased by a core reset. Two
+descriptors with one tag share the queue only in the few cycles between the
+end of the older one's block and its removal, and the next block with that
+tag pairs with the newer one.
 
 LLR blocks
 ----------
@@ -205,8 +213,10 @@ The block is discarded, and STATUS bit 0 set, when:
 - ``llr_last`` is missing on, or present before, beat N/16 - 1.
 
 A discarded block leaves its descriptor waiting, unless the descriptor was
-the missing one. Beats that arrive outside a block (after a reset, or after a
-discarded block's last beat) are taken and dropped until the next first beat.
+the missing one. A block whose descriptor has expired or was lost in a core
+reset is the first case above, and it holds no candidate slot. Beats that
+arrive outside a block (after a reset, or after a discarded block's last
+beat) are taken and dropped until the next first beat.
 ``llr_ready`` falls when all 16 candidate slots are in use at a first beat,
 and when the candidate buffer is busy with decoder reads. It is a register
 output, so ingest can take one more beat after such a cycle and holds it in a

@@ -271,6 +271,7 @@ module rathlin_pdec_tb;
     else if (block_beats == block_need && !last)
       discard_block("llr_last was missing");
     else if (block_beats == block_need) begin
+      note_block_end(block_serial);
       block_open   = 1'b0;
       block_serial = -1;
     end
@@ -293,6 +294,7 @@ module rathlin_pdec_tb;
     records[item.serial] = entry;
     open_serials.push_back(item.serial);
     desc_accepted[item.serial] = 1'b1;
+    check_tag_reuse(item.serial, entry.tag);
   endfunction
 
   function automatic void core_reset_entry();
@@ -456,6 +458,47 @@ module rathlin_pdec_tb;
     return !item.first || item.after_serial < 0 || desc_accepted.exists(item.after_serial);
   endfunction
 
+  // PAIRING RULE
+  // A tag goes to a new descriptor only once the last descriptor with that tag is done at
+  // the port. It is done when its block has been taken whole, or when it has its result or
+  // was lost in a core reset and no beat of its block is left to send.
+  int     tag_holder [256] = '{default: -1};   // last descriptor accepted with each tag
+  longint block_end_at [int];                  // cycle of each descriptor's last beat
+
+  function automatic void note_block_end(int serial);
+    if (serial >= 0)
+      block_end_at[serial] = core_cycle;
+  endfunction
+
+  function automatic bit beats_left(int serial);
+    foreach (beat_queue[i])
+      if (beat_queue[i].after_serial == serial)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit tag_released(int serial);
+    if (serial < 0 || block_end_at.exists(serial))
+      return 1'b1;
+    return (records[serial].state == DESC_DONE || records[serial].state == DESC_LOST) && !beats_left(serial);
+  endfunction
+
+  function automatic void check_tag_reuse(int serial, logic [7:0] tag);
+    tag_reused_early: assert (tag_released(tag_holder[tag]))
+      else fail($sformatf("descriptor %0d took tag %0d while descriptor %0d still had a block to come",
+                          serial, tag, tag_holder[tag]));
+    tag_holder[tag] = serial;
+  endfunction
+
+  function automatic void check_first_beat(beat_item_t item);
+    if (!item.first || item.after_serial < 0)
+      return;
+    first_beat_after_descriptor: assert (desc_accepted.exists(item.after_serial)
+                                         && records[item.after_serial].accept_cycle < core_cycle)
+      else fail($sformatf("the first beat of descriptor %0d's block went before the descriptor was accepted",
+                          item.after_serial));
+  endfunction
+
   // CORE PORTS
   always @(posedge clk_core) begin
     bit beat_taken;
@@ -480,7 +523,7 @@ module rathlin_pdec_tb;
       beat_taken = 1'b1;
       beats_taken++;
       model_beat(llr_first, llr_last, llr_tag);
-      void'(beat_queue.pop_front());
+      check_first_beat(beat_queue.pop_front());
       llr_gap = draw_gap(llr_gap_percent, llr_gap_max);
     end
 
@@ -1004,6 +1047,17 @@ module rathlin_pdec_tb;
     end
     if (!desc_accepted.exists(serial))
       fail($sformatf("descriptor %0d was never accepted", serial));
+  endtask
+
+  task automatic wait_block_end(int serial);
+    int waited;
+    waited = 0;
+    while (!block_end_at.exists(serial) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!block_end_at.exists(serial))
+      fail($sformatf("the block of descriptor %0d never ended", serial));
   endtask
 
   task automatic expect_status(logic [2:0] expected, string what);
@@ -1941,11 +1995,13 @@ module rathlin_pdec_tb;
     reg_write(REG_STATUS, 32'd3);
     expect_status(3'b000, "STATUS after clearing both bits");
 
-    // two descriptors with one tag, served oldest first
+    // a tag given again as soon as its block has ended, while the first descriptor may
+    // still be in the queue
     tag    = free_tag();
     serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
-    other  = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
     queue_block(long_case, tag, serial);
+    wait_block_end(serial);
+    other  = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
     queue_block(short_case, tag, other);
     wait_results();
     if (records[serial].state != DESC_DONE || records[other].state != DESC_DONE)
