@@ -2076,6 +2076,46 @@ module rathlin_pdec_tb;
     $finish;
   endtask
 
+  // TESTS IN ONE RUN
+  // A run names one test, or several joined by '+' (test=discard+orphan_blocks), because a
+  // bench may have no more than twelve runs. Each test after the first starts from both
+  // resets and an empty bench.
+  string run_tests [$];
+
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        run_tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic restart_bench();
+    fork
+      begin
+        @(posedge clk_reg);
+        #(reg_period * 0.3);
+        rst_reg_n = 1'b0;
+      end
+      begin
+        @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n = 1'b0;
+      end
+    join
+    wait (core_in_reset == 1'b1 && reg_in_reset == 1'b1);
+    cases.delete();
+    beat_count = 0;
+    desc_queue.delete();
+    beat_queue.delete();
+    llr_gap_percent   = 0;
+    desc_gap_percent  = 0;
+    res_ready_percent = 100;
+    res_hold_low      = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     $timeformat(-9, 2, " ns", 12);
@@ -2089,25 +2129,31 @@ module rathlin_pdec_tb;
     info($sformatf("clk_core %0.3f ns, clk_reg %0.3f ns", core_period, reg_period));
 
     load_tables_from_files();
-    case (test_name)
-      "basic":            test_basic();
-      "r1_rate_matching": test_r1_rate_matching();
-      "r2_crc_table":     test_r2_crc_table();
-      "noise":            test_noise();
-      "deadline":         test_deadline();
-      "metric_stop":      test_metric_stop();
-      "backpressure":     test_backpressure();
-      "r5_core_reset":    test_r5_core_reset();
-      "r6_reg_crossing":  test_r6_reg_crossing();
-      "r8_reset_ports":   test_r8_reset_ports();
-      "discard":          test_discard();
-      "workload":         test_workload();
-      default:            fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name);
+    foreach (run_tests[t]) begin
+      if (t > 0)
+        restart_bench();
+      test_name = run_tests[t];
+      case (test_name)
+        "basic":            test_basic();
+        "r1_rate_matching": test_r1_rate_matching();
+        "r2_crc_table":     test_r2_crc_table();
+        "noise":            test_noise();
+        "deadline":         test_deadline();
+        "metric_stop":      test_metric_stop();
+        "backpressure":     test_backpressure();
+        "r5_core_reset":    test_r5_core_reset();
+        "r6_reg_crossing":  test_r6_reg_crossing();
+        "r8_reset_ports":   test_r8_reset_ports();
+        "discard":          test_discard();
+        "workload":         test_workload();
+        default:            fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    wait_results();
-    if (outstanding() > 0)
-      fail($sformatf("%0d descriptors never got a result", outstanding()));
+      wait_results();
+      if (outstanding() > 0)
+        fail($sformatf("%0d descriptors never got a result", outstanding()));
+    end
     finish_run();
   end
 
