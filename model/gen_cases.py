@@ -368,6 +368,83 @@ def make_metric_stop(tables, limit):
     return entries
 
 
+# B1 metric stop across two candidates: A and then B sent back to back at one STOP_THRESHOLD,
+# with B's metric below it throughout. The threshold stops A at its highest parity step
+# ('peak'), or at the first parity step whose decision raises the metric, so that the
+# STOPPED metric shows a stop between parity steps ('rising'). For 'late' pairs A's metric
+# passes the threshold only after its last parity step. Only the maps with frozen last
+# leaves give those, because a rate-0 node after the last information bit raises the metric.
+METRIC_PAIRS = [
+    ('peak', (164, 432, -2.0, 8303, 0x3201, None, False, 'decoded'),
+             (40, 108, 2.5, 8311, 0x3202, None, False, 'decoded')),
+    ('peak', (60, 216, -3.0, 8323, 0x3203, None, False, 'decoded'),
+             (164, 864, 0.5, 8370, 0x3204, None, False, 'decoded')),
+    ('peak', (40, 144, -4.0, 8347, 0x3205, None, False, 'decoded', range(124, 128)),
+             (60, 108, 1.0, 8333, 0x3206, None, False, 'decoded')),
+    ('rising', (36, 108, -1.0, 8404, 0x320D, None, False, 'decoded'),
+               (60, 108, 1.0, 8423, 0x320E, None, False, 'decoded')),
+    ('rising', (60, 216, -2.0, 8512, 0x320F, None, False, 'decoded'),
+               (164, 864, 1.0, 8432, 0x3210, None, False, 'decoded')),
+    ('rising', (40, 144, -2.0, 8501, 0x3211, None, False, 'decoded'),
+               (164, 432, 3.0, 8433, 0x3212, None, False, 'decoded')),
+    ('late', (40, 144, -4.0, 8057, 0x3207, None, False, 'decoded', range(124, 128)),
+             (60, 216, 1.0, 8334, 0x3208, None, False, 'decoded')),
+    ('late', (40, 144, -3.0, 8002, 0x3209, None, False, 'decoded', range(112, 128)),
+             (164, 432, 3.0, 8385, 0x320A, None, False, 'decoded')),
+    ('late', (40, 144, -2.0, 8003, 0x320B, None, False, 'decoded', range(124, 128)),
+             (40, 108, 2.5, 8314, 0x320C, None, False, 'decoded')),
+]
+
+
+def pair_threshold(kind, steps):
+    peak = max(before for before, _ in steps)
+    if kind == 'peak':
+        return peak - 1
+    if kind == 'late':
+        return peak
+    for number, (before, after) in enumerate(steps):
+        if after > before and all(earlier < before for earlier, _ in steps[:number]):
+            return before - 1
+    return None
+
+
+def make_metric_pairs(tables):
+    rows = (tables.next_row, len(tables.sizes))
+    crc_tab = tables.crc_table()
+    entries = []
+    for number, (kind, first, second) in enumerate(METRIC_PAIRS):
+        pair = []
+        for entry in (first, second):
+            case = make_case(tables, entry, entry[3])
+            case['result'] = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab)
+            if outcome(case, case['result']) != case['want']:
+                raise RuntimeError(f"metric pair {number}: seed {entry[3]} does not give {case['want']}")
+            pair.append(case)
+        lead, follow = pair
+
+        threshold = pair_threshold(kind, lead['result']['parity_steps'])
+        if threshold is None:
+            raise RuntimeError(f'metric pair {number}: no parity step of A raises its metric')
+        if follow['result']['pre_metric'] >= threshold:
+            raise RuntimeError(f'metric pair {number}: B reaches {follow["result"]["pre_metric"]}, '
+                               f'threshold {threshold}')
+        if kind == 'late' and lead['result']['pre_metric'] <= threshold:
+            raise RuntimeError(f'metric pair {number}: A ends at {lead["result"]["pre_metric"]}, '
+                               f'not above threshold {threshold}')
+
+        for case in pair:
+            case['threshold'] = threshold
+            case['b1'] = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab,
+                                                stop_threshold=threshold)
+        assert lead['b1']['metric_stop'] == (kind != 'late'), f'metric pair {number}: A'
+        assert follow['b1'] == follow['result'], f'metric pair {number}: the rule changes B'
+        assert follow['result']['status'] != model.STOPPED, f'metric pair {number}: B stops'
+        entries += pair
+
+    assert (tables.next_row, len(tables.sizes)) == rows, 'metric pairs need table rows of their own'
+    return entries
+
+
 # FILES
 
 def hex_line(value, digits):
@@ -472,12 +549,17 @@ def main():
     parser.add_argument('--cases-dir', default=str(model.CASES_DIR))
     parser.add_argument('--search', type=int, default=1, metavar='SEEDS',
                         help='seeds to try when a case misses its wanted outcome')
+    parser.add_argument('--metric-pairs', action='store_true',
+                        help='write or check metric_pairs.hex alone, on the tables of the other groups')
     args = parser.parse_args()
     cases_dir = Path(args.cases_dir)
 
     tables = Tables()
     groups = make_groups(tables, args.search)
     files = all_files(tables, groups)
+    if args.metric_pairs:
+        groups = {'metric_pairs': make_metric_pairs(tables)}
+        files = {'metric_pairs.hex': '\n'.join(group_lines(groups['metric_pairs'])) + '\n'}
 
     if args.check:
         failures = check_files(cases_dir, files)
