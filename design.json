@@ -77,7 +77,7 @@
       "+test=r8_reset_ports",
       "+test=discard",
       "+test=workload",
-      "+test=metric_stop"
+      "+test=metric_stop+metric_pairs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1544,6 +1544,69 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the metric stop cases");
   endtask
 
+  // METRIC STOP ACROSS A PAIR
+  // A and B go back to back at one threshold, so that B starts as soon as A leaves the
+  // pre-decoder. A is stopped by the rule, or its metric passes the threshold only after its
+  // last parity step, and B stays below it. In B1 both must end as the model's B1 decode
+  // does, and in the base the threshold changes nothing.
+  task automatic test_metric_pairs();
+    int stopped;
+    int late;
+
+    load_group("metric_pairs");
+    stopped = 0;
+    late    = 0;
+    if (cases.size() % 2 != 0)
+      fail($sformatf("metric_pairs holds %0d cases, not pairs", cases.size()));
+    for (int i = 0; i + 1 < cases.size(); i += 2) begin
+      if (!cases[i].stepped || !cases[i + 1].stepped || cases[i].threshold != cases[i + 1].threshold)
+        fail($sformatf("metric pair %0d carries no common threshold", i / 2));
+      if (cases[i + 1].status == ST_STOPPED || cases[i + 1].b1_status == ST_STOPPED)
+        fail($sformatf("metric pair %0d: B stops in the model", i / 2));
+      if (cases[i].b1_status == ST_STOPPED)
+        stopped++;
+      else if (cases[i].pre_metric > cases[i].threshold)
+        late++;
+    end
+    if (stopped == 0 || late == 0)
+      fail($sformatf("metric pairs: %0d with A stopped, %0d with A above the threshold at its end", stopped, late));
+    if (B1)
+      foreach (cases[i]) begin
+        cases[i].status     = cases[i].b1_status;
+        cases[i].metric     = cases[i].b1_metric;
+        cases[i].pre_metric = cases[i].b1_pre_metric;
+        if (cases[i].status != ST_DECODED)
+          cases[i].payload = '0;
+      end
+    start_up();
+    load_tables();
+
+    for (int i = 0; i + 1 < cases.size(); i += 2) begin
+      int     lead;
+      int     follow;
+      int     first;
+      longint lead_result;
+
+      reg_write(REG_STOP_THRESHOLD, 32'(cases[i].threshold));
+      first  = result_at.size();
+      lead   = send_case(i);
+      follow = send_case(i + 1);
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i + 1].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after metric pair %0d at threshold %0d", i / 2, cases[i].threshold));
+
+      // B must be complete before A ends, or it would not start straight after A
+      lead_result = -1;
+      for (int r = first; r < result_at.size(); r++)
+        if (result_cases[r] == i && lead_result < 0)
+          lead_result = result_at[r];
+      if (lead_result < 0 || !block_end_at.exists(follow) || block_end_at[follow] >= lead_result)
+        fail($sformatf("metric pair %0d: B's block was not complete before A's result", i / 2));
+    end
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    check_quiet_registers("after the metric pairs");
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure();
     int rounds;
@@ -2141,6 +2204,7 @@ module rathlin_pdec_tb;
         "noise":            test_noise();
         "deadline":         test_deadline();
         "metric_stop":      test_metric_stop();
+        "metric_pairs":     test_metric_pairs();
         "backpressure":     test_backpressure();
         "r5_core_reset":    test_r5_core_reset();
         "r6_reg_crossing":  test_r6_reg_crossing();
