@@ -75,7 +75,7 @@
       "+test=r5_core_reset",
       "+test=r6_reg_crossing",
       "+test=r8_reset_ports",
-      "+test=discard",
+      "+test=discard+orphan_blocks",
       "+test=workload",
       "+test=metric_stop+metric_pairs"
     ]

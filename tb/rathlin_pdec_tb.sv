@@ -499,6 +499,40 @@ module rathlin_pdec_tb;
                           item.after_serial));
   endfunction
 
+  // BLOCK TIMING
+  // Cycles that a block spends at the port beyond one a beat, from the cycle in which its
+  // first beat is offered to the cycle in which its last beat is taken.
+  bit timing_on     = 1'b0;
+  bit timed_open    = 1'b0;
+  int timed_cycles  = 0;
+  int timed_beats   = 0;
+  int timed_blocks  = 0;
+  int longest_stall = 0;
+
+  always @(posedge clk_core) begin
+    if (!timing_on)
+      timed_open = 1'b0;
+    else begin
+      if (!timed_open && llr_valid && llr_first) begin
+        timed_open   = 1'b1;
+        timed_cycles = 0;
+        timed_beats  = 0;
+      end
+      if (timed_open) begin
+        timed_cycles++;
+        if (llr_valid && llr_ready === 1'b1) begin
+          timed_beats++;
+          if (llr_last) begin
+            if (timed_cycles - timed_beats > longest_stall)
+              longest_stall = timed_cycles - timed_beats;
+            timed_blocks++;
+            timed_open = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // CORE PORTS
   always @(posedge clk_core) begin
     bit beat_taken;
@@ -2083,6 +2117,164 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the discard cases");
   endtask
 
+  // BLOCKS WITHOUT A LIVE DESCRIPTOR
+  // Blocks arrive after their descriptors have expired, and after a core reset has erased a
+  // full queue. Each must be taken and dropped at once without holding a slot, so that the
+  // candidates sent next still find all 16. STOP_THRESHOLD is never written in this test,
+  // so in B1 every candidate meets the threshold's reset value as well.
+  localparam int ORPHAN_STALL = 4;      // cycles a dropped block may add at the port
+
+  task automatic test_orphan_blocks();
+    int survivors [$];
+    int expired [$];
+    int erased [$];
+    int discarded;
+    int results_before;
+    int cut_blocks;
+    int reference;
+    int taken;
+
+    load_group("basic");
+    load_group("noise");
+    for (int n = 512; n >= 128; n /= 2)
+      foreach (cases[i])
+        if (cases[i].n == n && cases[i].status != ST_STOPPED && cases[i].pre_metric != 0)
+          survivors.push_back(i);
+    if (survivors.size() == 0)
+      fail("no survivor with a nonzero metric");
+    start_up();
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after power-up");
+    load_tables();
+    fill_slots(survivors, "after power-up", reference);
+
+    // descriptors that expire before their blocks are sent
+    for (int i = 0; i < 20; i++)
+      expired.push_back(queue_descriptor(survivors[i % survivors.size()], free_tag(), ALLOW_EXPIRED, 4));
+    wait_results();
+    foreach (expired[i])
+      if (records[expired[i]].state != DESC_DONE)
+        fail($sformatf("descriptor %0d did not expire", expired[i]));
+    expect_status(3'b010, "STATUS after the expiries");
+    reg_write(REG_STATUS, 32'd2);
+
+    discarded      = discards;
+    results_before = results_total;
+    foreach (expired[i])
+      queue_block(records[expired[i]].case_index, records[expired[i]].tag, expired[i]);
+    time_late_blocks(20, "after their descriptors expired");
+    if (discards - discarded != 20 || results_total != results_before)
+      fail($sformatf("%0d of 20 late blocks discarded, %0d results for them", discards - discarded,
+                     results_total - results_before));
+    expect_status(3'b001, "STATUS after the late blocks");
+    reg_write(REG_STATUS, 32'd1);
+    fill_slots(survivors, "after the late blocks", taken);
+    if (taken != reference)
+      fail($sformatf("%0d blocks taken after the late blocks, %0d after power-up", taken, reference));
+
+    // a core reset erases a full queue while its blocks arrive
+    for (int i = 0; i < 32; i++)
+      erased.push_back(queue_descriptor(survivors[i % survivors.size()], free_tag(), ALLOW_CASE, FAR_UNITS));
+    wait_accepted(erased[31]);
+    wait_cycles(4);
+    if (desc_ready !== 1'b0)
+      fail("desc_ready high with 32 descriptors waiting");
+    foreach (erased[i])
+      queue_block(records[erased[i]].case_index, records[erased[i]].tag, erased[i]);
+    for (int cycle = 0; cycle < 20000 && !(block_open && block_serial == erased[3] && block_beats >= 3); cycle++)
+      @(posedge clk_core);
+    if (!(block_open && block_serial == erased[3]))
+      fail("the block to cut never started");
+    core_reset_pulse(6);
+    wait_core_live();
+
+    cut_blocks = 0;
+    foreach (beat_queue[i])
+      if (beat_queue[i].first)
+        cut_blocks++;
+    if (cut_blocks < 20)
+      fail($sformatf("only %0d blocks of erased descriptors left after the reset", cut_blocks));
+    discarded      = discards;
+    results_before = results_total;
+    fork
+      time_late_blocks(cut_blocks, "after a core reset");
+      reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after a core reset in mid-traffic");
+    join
+    if (discards - discarded != cut_blocks || results_total != results_before)
+      fail($sformatf("%0d of %0d blocks of erased descriptors discarded, %0d results for them",
+                     discards - discarded, cut_blocks, results_total - results_before));
+    expect_status(3'b001, "STATUS after the blocks of erased descriptors");
+    reg_write(REG_STATUS, 32'd1);
+    fill_slots(survivors, "after a core reset", taken);
+    if (taken != reference)
+      fail($sformatf("%0d blocks taken after a core reset, %0d after power-up", taken, reference));
+
+    foreach (erased[i])
+      if (records[erased[i]].state != DESC_LOST)
+        fail($sformatf("erased descriptor %0d ended in state %0d", erased[i], records[erased[i]].state));
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD at the end");
+    check_quiet_registers("after the late blocks");
+  endtask
+
+  task automatic time_late_blocks(int count, string what);
+    int limit;
+    int waited;
+
+    longest_stall = 0;
+    timed_blocks  = 0;
+    timing_on     = 1'b1;
+    limit  = beat_queue.size() + count * ORPHAN_STALL + 40;
+    waited = 0;
+    while (!drained() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!drained())
+      fail($sformatf("llr_ready %b with %0d beats of the blocks %s unsent after %0d cycles",
+                     llr_ready, beat_queue.size(), what, limit));
+    wait_cycles(40);
+    timing_on = 1'b0;
+    info($sformatf("%0d blocks %s: up to %0d cycles each beyond one a beat", timed_blocks, what, longest_stall));
+    if (timed_blocks < count)
+      fail($sformatf("%0d of %0d blocks %s were timed", timed_blocks, count, what));
+    if (longest_stall > ORPHAN_STALL)
+      fail($sformatf("a block %s took %0d cycles beyond one a beat, more than %0d", what, longest_stall, ORPHAN_STALL));
+  endtask
+
+  // SLOTS IN USE
+  // Twenty-eight candidates go back to back with res_ready held low. The full decoder stalls
+  // after its first few, so the blocks that ingest takes before it stops are the 16 slots
+  // plus the few that the decoder freed. That count must not change from one burst to the
+  // next, or a slot was lost in between.
+  localparam int BURST      = 28;
+  localparam int QUIET_WAIT = 4000;     // cycles without a block end, beyond the longest pre-decode
+
+  task automatic fill_slots(int survivors [$], string what, output int taken);
+    int serials [$];
+    int quiet;
+    int ended;
+
+    res_hold_low = 1'b1;
+    for (int i = 0; i < BURST; i++)
+      serials.push_back(send_case(survivors[i % survivors.size()]));
+    taken = 0;
+    quiet = 0;
+    while (quiet < QUIET_WAIT) begin
+      @(posedge clk_core);
+      ended = 0;
+      foreach (serials[i])
+        if (block_end_at.exists(serials[i]))
+          ended++;
+      quiet = ended == taken ? quiet + 1 : 0;
+      taken = ended;
+    end
+    res_hold_low = 1'b0;
+    wait_results();
+    info($sformatf("%0d of %0d blocks taken %s with the results held", taken, BURST, what));
+    if (taken < 16 || taken >= BURST)
+      fail($sformatf("%0d of %0d blocks taken %s with the results held, not 16 slots and the few the decoder freed",
+                     taken, BURST, what));
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [31:0] perf;
@@ -2177,6 +2369,7 @@ module rathlin_pdec_tb;
     desc_gap_percent  = 0;
     res_ready_percent = 100;
     res_hold_low      = 1'b0;
+    timing_on         = 1'b0;
   endtask
 
   // MAIN
@@ -2210,6 +2403,7 @@ module rathlin_pdec_tb;
         "r6_reg_crossing":  test_r6_reg_crossing();
         "r8_reset_ports":   test_r8_reset_ports();
         "discard":          test_discard();
+        "orphan_blocks":    test_orphan_blocks();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
