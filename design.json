@@ -69,15 +69,15 @@
       "+test=basic",
       "+test=r1_rate_matching",
       "+test=r2_crc_table",
-      "+test=noise +then=wide_metric",
+      "+test=noise+wide_metric",
       "+test=deadline",
       "+test=backpressure",
-      "+test=r5_core_reset +then=r6_reset_ack",
+      "+test=r5_core_reset+r6_reset_ack",
       "+test=r6_reg_crossing",
       "+test=r8_reset_ports",
-      "+test=discard",
+      "+test=discard+orphan_blocks",
       "+test=workload",
-      "+test=metric_stop"
+      "+test=metric_stop+metric_pairs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -280,6 +280,7 @@ module rathlin_pdec_tb;
     else if (block_beats == block_need && !last)
       discard_block("llr_last was missing");
     else if (block_beats == block_need) begin
+      note_block_end(block_serial);
       block_open   = 1'b0;
       block_serial = -1;
     end
@@ -302,6 +303,7 @@ module rathlin_pdec_tb;
     records[item.serial] = entry;
     open_serials.push_back(item.serial);
     desc_accepted[item.serial] = 1'b1;
+    check_tag_reuse(item.serial, entry.tag);
   endfunction
 
   function automatic void core_reset_entry();
@@ -465,6 +467,81 @@ module rathlin_pdec_tb;
     return !item.first || item.after_serial < 0 || desc_accepted.exists(item.after_serial);
   endfunction
 
+  // PAIRING RULE
+  // A tag goes to a new descriptor only once the last descriptor with that tag is done at
+  // the port. It is done when its block has been taken whole, or when it has its result or
+  // was lost in a core reset and no beat of its block is left to send.
+  int     tag_holder [256] = '{default: -1};   // last descriptor accepted with each tag
+  longint block_end_at [int];                  // cycle of each descriptor's last beat
+
+  function automatic void note_block_end(int serial);
+    if (serial >= 0)
+      block_end_at[serial] = core_cycle;
+  endfunction
+
+  function automatic bit beats_left(int serial);
+    foreach (beat_queue[i])
+      if (beat_queue[i].after_serial == serial)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit tag_released(int serial);
+    if (serial < 0 || block_end_at.exists(serial))
+      return 1'b1;
+    return (records[serial].state == DESC_DONE || records[serial].state == DESC_LOST) && !beats_left(serial);
+  endfunction
+
+  function automatic void check_tag_reuse(int serial, logic [7:0] tag);
+    tag_reused_early: assert (tag_released(tag_holder[tag]))
+      else fail($sformatf("descriptor %0d took tag %0d while descriptor %0d still had a block to come",
+                          serial, tag, tag_holder[tag]));
+    tag_holder[tag] = serial;
+  endfunction
+
+  function automatic void check_first_beat(beat_item_t item);
+    if (!item.first || item.after_serial < 0)
+      return;
+    first_beat_after_descriptor: assert (desc_accepted.exists(item.after_serial)
+                                         && records[item.after_serial].accept_cycle < core_cycle)
+      else fail($sformatf("the first beat of descriptor %0d's block went before the descriptor was accepted",
+                          item.after_serial));
+  endfunction
+
+  // BLOCK TIMING
+  // Cycles that a block spends at the port beyond one a beat, from the cycle in which its
+  // first beat is offered to the cycle in which its last beat is taken.
+  bit timing_on     = 1'b0;
+  bit timed_open    = 1'b0;
+  int timed_cycles  = 0;
+  int timed_beats   = 0;
+  int timed_blocks  = 0;
+  int longest_stall = 0;
+
+  always @(posedge clk_core) begin
+    if (!timing_on)
+      timed_open = 1'b0;
+    else begin
+      if (!timed_open && llr_valid && llr_first) begin
+        timed_open   = 1'b1;
+        timed_cycles = 0;
+        timed_beats  = 0;
+      end
+      if (timed_open) begin
+        timed_cycles++;
+        if (llr_valid && llr_ready === 1'b1) begin
+          timed_beats++;
+          if (llr_last) begin
+            if (timed_cycles - timed_beats > longest_stall)
+              longest_stall = timed_cycles - timed_beats;
+            timed_blocks++;
+            timed_open = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // CORE PORTS
   always @(posedge clk_core) begin
     bit beat_taken;
@@ -489,7 +566,7 @@ module rathlin_pdec_tb;
       beat_taken = 1'b1;
       beats_taken++;
       model_beat(llr_first, llr_last, llr_tag);
-      void'(beat_queue.pop_front());
+      check_first_beat(beat_queue.pop_front());
       llr_gap = draw_gap(llr_gap_percent, llr_gap_max);
     end
 
@@ -1057,6 +1134,17 @@ module rathlin_pdec_tb;
       fail($sformatf("descriptor %0d was never accepted", serial));
   endtask
 
+  task automatic wait_block_end(int serial);
+    int waited;
+    waited = 0;
+    while (!block_end_at.exists(serial) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!block_end_at.exists(serial))
+      fail($sformatf("the block of descriptor %0d never ended", serial));
+  endtask
+
   task automatic expect_status(logic [2:0] expected, string what);
     reg_expect(REG_STATUS, {29'd0, expected}, 32'hFFFF_FFFF, what);
   endtask
@@ -1598,6 +1686,69 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the metric stop cases");
   endtask
 
+  // METRIC STOP ACROSS A PAIR
+  // A and B go back to back at one threshold, so that B starts as soon as A leaves the
+  // pre-decoder. A is stopped by the rule, or its metric passes the threshold only after its
+  // last parity step, and B stays below it. In B1 both must end as the model's B1 decode
+  // does, and in the base the threshold changes nothing.
+  task automatic test_metric_pairs();
+    int stopped;
+    int late;
+
+    load_group("metric_pairs");
+    stopped = 0;
+    late    = 0;
+    if (cases.size() % 2 != 0)
+      fail($sformatf("metric_pairs holds %0d cases, not pairs", cases.size()));
+    for (int i = 0; i + 1 < cases.size(); i += 2) begin
+      if (!cases[i].stepped || !cases[i + 1].stepped || cases[i].threshold != cases[i + 1].threshold)
+        fail($sformatf("metric pair %0d carries no common threshold", i / 2));
+      if (cases[i + 1].status == ST_STOPPED || cases[i + 1].b1_status == ST_STOPPED)
+        fail($sformatf("metric pair %0d: B stops in the model", i / 2));
+      if (cases[i].b1_status == ST_STOPPED)
+        stopped++;
+      else if (cases[i].pre_metric > cases[i].threshold)
+        late++;
+    end
+    if (stopped == 0 || late == 0)
+      fail($sformatf("metric pairs: %0d with A stopped, %0d with A above the threshold at its end", stopped, late));
+    if (B1)
+      foreach (cases[i]) begin
+        cases[i].status     = cases[i].b1_status;
+        cases[i].metric     = cases[i].b1_metric;
+        cases[i].pre_metric = cases[i].b1_pre_metric;
+        if (cases[i].status != ST_DECODED)
+          cases[i].payload = '0;
+      end
+    start_up();
+    load_tables();
+
+    for (int i = 0; i + 1 < cases.size(); i += 2) begin
+      int     lead;
+      int     follow;
+      int     first;
+      longint lead_result;
+
+      reg_write(REG_STOP_THRESHOLD, 32'(cases[i].threshold));
+      first  = result_at.size();
+      lead   = send_case(i);
+      follow = send_case(i + 1);
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i + 1].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after metric pair %0d at threshold %0d", i / 2, cases[i].threshold));
+
+      // B must be complete before A ends, or it would not start straight after A
+      lead_result = -1;
+      for (int r = first; r < result_at.size(); r++)
+        if (result_cases[r] == i && lead_result < 0)
+          lead_result = result_at[r];
+      if (lead_result < 0 || !block_end_at.exists(follow) || block_end_at[follow] >= lead_result)
+        fail($sformatf("metric pair %0d: B's block was not complete before A's result", i / 2));
+    end
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    check_quiet_registers("after the metric pairs");
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure();
     int rounds;
@@ -2129,11 +2280,13 @@ module rathlin_pdec_tb;
     reg_write(REG_STATUS, 32'd3);
     expect_status(3'b000, "STATUS after clearing both bits");
 
-    // two descriptors with one tag, served oldest first
+    // a tag given again as soon as its block has ended, while the first descriptor may
+    // still be in the queue
     tag    = free_tag();
     serial = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
-    other  = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
     queue_block(long_case, tag, serial);
+    wait_block_end(serial);
+    other  = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
     queue_block(short_case, tag, other);
     wait_results();
     if (records[serial].state != DESC_DONE || records[other].state != DESC_DONE)
@@ -2150,6 +2303,164 @@ module rathlin_pdec_tb;
     wait_results();
     reg_write(REG_STATUS, 32'd2);
     check_quiet_registers("after the discard cases");
+  endtask
+
+  // BLOCKS WITHOUT A LIVE DESCRIPTOR
+  // Blocks arrive after their descriptors have expired, and after a core reset has erased a
+  // full queue. Each must be taken and dropped at once without holding a slot, so that the
+  // candidates sent next still find all 16. STOP_THRESHOLD is never written in this test,
+  // so in B1 every candidate meets the threshold's reset value as well.
+  localparam int ORPHAN_STALL = 4;      // cycles a dropped block may add at the port
+
+  task automatic test_orphan_blocks();
+    int survivors [$];
+    int expired [$];
+    int erased [$];
+    int discarded;
+    int results_before;
+    int cut_blocks;
+    int reference;
+    int taken;
+
+    load_group("basic");
+    load_group("noise");
+    for (int n = 512; n >= 128; n /= 2)
+      foreach (cases[i])
+        if (cases[i].n == n && cases[i].status != ST_STOPPED && cases[i].pre_metric != 0)
+          survivors.push_back(i);
+    if (survivors.size() == 0)
+      fail("no survivor with a nonzero metric");
+    start_up();
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after power-up");
+    load_tables();
+    fill_slots(survivors, "after power-up", reference);
+
+    // descriptors that expire before their blocks are sent
+    for (int i = 0; i < 20; i++)
+      expired.push_back(queue_descriptor(survivors[i % survivors.size()], free_tag(), ALLOW_EXPIRED, 4));
+    wait_results();
+    foreach (expired[i])
+      if (records[expired[i]].state != DESC_DONE)
+        fail($sformatf("descriptor %0d did not expire", expired[i]));
+    expect_status(3'b010, "STATUS after the expiries");
+    reg_write(REG_STATUS, 32'd2);
+
+    discarded      = discards;
+    results_before = results_total;
+    foreach (expired[i])
+      queue_block(records[expired[i]].case_index, records[expired[i]].tag, expired[i]);
+    time_late_blocks(20, "after their descriptors expired");
+    if (discards - discarded != 20 || results_total != results_before)
+      fail($sformatf("%0d of 20 late blocks discarded, %0d results for them", discards - discarded,
+                     results_total - results_before));
+    expect_status(3'b001, "STATUS after the late blocks");
+    reg_write(REG_STATUS, 32'd1);
+    fill_slots(survivors, "after the late blocks", taken);
+    if (taken != reference)
+      fail($sformatf("%0d blocks taken after the late blocks, %0d after power-up", taken, reference));
+
+    // a core reset erases a full queue while its blocks arrive
+    for (int i = 0; i < 32; i++)
+      erased.push_back(queue_descriptor(survivors[i % survivors.size()], free_tag(), ALLOW_CASE, FAR_UNITS));
+    wait_accepted(erased[31]);
+    wait_cycles(4);
+    if (desc_ready !== 1'b0)
+      fail("desc_ready high with 32 descriptors waiting");
+    foreach (erased[i])
+      queue_block(records[erased[i]].case_index, records[erased[i]].tag, erased[i]);
+    for (int cycle = 0; cycle < 20000 && !(block_open && block_serial == erased[3] && block_beats >= 3); cycle++)
+      @(posedge clk_core);
+    if (!(block_open && block_serial == erased[3]))
+      fail("the block to cut never started");
+    core_reset_pulse(6);
+    wait_core_live();
+
+    cut_blocks = 0;
+    foreach (beat_queue[i])
+      if (beat_queue[i].first)
+        cut_blocks++;
+    if (cut_blocks < 20)
+      fail($sformatf("only %0d blocks of erased descriptors left after the reset", cut_blocks));
+    discarded      = discards;
+    results_before = results_total;
+    fork
+      time_late_blocks(cut_blocks, "after a core reset");
+      reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after a core reset in mid-traffic");
+    join
+    if (discards - discarded != cut_blocks || results_total != results_before)
+      fail($sformatf("%0d of %0d blocks of erased descriptors discarded, %0d results for them",
+                     discards - discarded, cut_blocks, results_total - results_before));
+    expect_status(3'b001, "STATUS after the blocks of erased descriptors");
+    reg_write(REG_STATUS, 32'd1);
+    fill_slots(survivors, "after a core reset", taken);
+    if (taken != reference)
+      fail($sformatf("%0d blocks taken after a core reset, %0d after power-up", taken, reference));
+
+    foreach (erased[i])
+      if (records[erased[i]].state != DESC_LOST)
+        fail($sformatf("erased descriptor %0d ended in state %0d", erased[i], records[erased[i]].state));
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD at the end");
+    check_quiet_registers("after the late blocks");
+  endtask
+
+  task automatic time_late_blocks(int count, string what);
+    int limit;
+    int waited;
+
+    longest_stall = 0;
+    timed_blocks  = 0;
+    timing_on     = 1'b1;
+    limit  = beat_queue.size() + count * ORPHAN_STALL + 40;
+    waited = 0;
+    while (!drained() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!drained())
+      fail($sformatf("llr_ready %b with %0d beats of the blocks %s unsent after %0d cycles",
+                     llr_ready, beat_queue.size(), what, limit));
+    wait_cycles(40);
+    timing_on = 1'b0;
+    info($sformatf("%0d blocks %s: up to %0d cycles each beyond one a beat", timed_blocks, what, longest_stall));
+    if (timed_blocks < count)
+      fail($sformatf("%0d of %0d blocks %s were timed", timed_blocks, count, what));
+    if (longest_stall > ORPHAN_STALL)
+      fail($sformatf("a block %s took %0d cycles beyond one a beat, more than %0d", what, longest_stall, ORPHAN_STALL));
+  endtask
+
+  // SLOTS IN USE
+  // Twenty-eight candidates go back to back with res_ready held low. The full decoder stalls
+  // after its first few, so the blocks that ingest takes before it stops are the 16 slots
+  // plus the few that the decoder freed. That count must not change from one burst to the
+  // next, or a slot was lost in between.
+  localparam int BURST      = 28;
+  localparam int QUIET_WAIT = 4000;     // cycles without a block end, beyond the longest pre-decode
+
+  task automatic fill_slots(int survivors [$], string what, output int taken);
+    int serials [$];
+    int quiet;
+    int ended;
+
+    res_hold_low = 1'b1;
+    for (int i = 0; i < BURST; i++)
+      serials.push_back(send_case(survivors[i % survivors.size()]));
+    taken = 0;
+    quiet = 0;
+    while (quiet < QUIET_WAIT) begin
+      @(posedge clk_core);
+      ended = 0;
+      foreach (serials[i])
+        if (block_end_at.exists(serials[i]))
+          ended++;
+      quiet = ended == taken ? quiet + 1 : 0;
+      taken = ended;
+    end
+    res_hold_low = 1'b0;
+    wait_results();
+    info($sformatf("%0d of %0d blocks taken %s with the results held", taken, BURST, what));
+    if (taken < 16 || taken >= BURST)
+      fail($sformatf("%0d of %0d blocks taken %s with the results held, not 16 slots and the few the decoder freed",
+                     taken, BURST, what));
   endtask
 
   // WORKLOAD
@@ -2208,31 +2519,48 @@ module rathlin_pdec_tb;
     $finish;
   endtask
 
-  // TESTS
-  // A run may name a second test with +then, which follows on the live design.
-  task automatic run_test(string name);
-    case (name)
-      "basic":            test_basic();
-      "r1_rate_matching": test_r1_rate_matching();
-      "r2_crc_table":     test_r2_crc_table();
-      "noise":            test_noise();
-      "wide_metric":      test_wide_metric();
-      "deadline":         test_deadline();
-      "metric_stop":      test_metric_stop();
-      "backpressure":     test_backpressure();
-      "r5_core_reset":    test_r5_core_reset();
-      "r6_reset_ack":     test_r6_reset_ack();
-      "r6_reg_crossing":  test_r6_reg_crossing();
-      "r8_reset_ports":   test_r8_reset_ports();
-      "discard":          test_discard();
-      "workload":         test_workload();
-      default:            fail($sformatf("unknown test %s", name));
-    endcase
+  // TESTS IN ONE RUN
+  // A run names one test, or several joined by '+' (test=discard+orphan_blocks), because a
+  // bench may have no more than twelve runs. Each test after the first starts from both
+  // resets and an empty bench.
+  string run_tests [$];
+
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        run_tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic restart_bench();
+    fork
+      begin
+        @(posedge clk_reg);
+        #(reg_period * 0.3);
+        rst_reg_n = 1'b0;
+      end
+      begin
+        @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n = 1'b0;
+      end
+    join
+    wait (core_in_reset == 1'b1 && reg_in_reset == 1'b1);
+    cases.delete();
+    beat_count = 0;
+    desc_queue.delete();
+    beat_queue.delete();
+    llr_gap_percent   = 0;
+    desc_gap_percent  = 0;
+    res_ready_percent = 100;
+    res_hold_low      = 1'b0;
+    timing_on         = 1'b0;
   endtask
 
   // MAIN
-  string second_test;
-
   initial begin
     $timeformat(-9, 2, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
@@ -2245,16 +2573,35 @@ module rathlin_pdec_tb;
     info($sformatf("clk_core %0.3f ns, clk_reg %0.3f ns", core_period, reg_period));
 
     load_tables_from_files();
-    run_test(test_name);
-    if ($value$plusargs("then=%s", second_test)) begin
-      wait_results();
-      test_name = second_test;
-      run_test(test_name);
-    end
+    split_tests(test_name);
+    foreach (run_tests[t]) begin
+      if (t > 0)
+        restart_bench();
+      test_name = run_tests[t];
+      case (test_name)
+        "basic":            test_basic();
+        "r1_rate_matching": test_r1_rate_matching();
+        "r2_crc_table":     test_r2_crc_table();
+        "noise":            test_noise();
+        "wide_metric":      test_wide_metric();
+        "deadline":         test_deadline();
+        "metric_stop":      test_metric_stop();
+        "metric_pairs":     test_metric_pairs();
+        "backpressure":     test_backpressure();
+        "r5_core_reset":    test_r5_core_reset();
+        "r6_reset_ack":     test_r6_reset_ack();
+        "r6_reg_crossing":  test_r6_reg_crossing();
+        "r8_reset_ports":   test_r8_reset_ports();
+        "discard":          test_discard();
+        "orphan_blocks":    test_orphan_blocks();
+        "workload":         test_workload();
+        default:            fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    wait_results();
-    if (outstanding() > 0)
-      fail($sformatf("%0d descriptors never got a result", outstanding()));
+      wait_results();
+      if (outstanding() > 0)
+        fail($sformatf("%0d descriptors never got a result", outstanding()));
+    end
     finish_run();
   end
 
