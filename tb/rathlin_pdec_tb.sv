@@ -2558,6 +2558,7 @@ module rathlin_pdec_tb;
     res_ready_percent = 100;
     res_hold_low      = 1'b0;
     timing_on         = 1'b0;
+    started           = 1'b0;
   endtask
 
   // MAIN
