@@ -148,7 +148,12 @@ stood. Where it failed, the design was changed at the cause and the run kept.
      - ingest looks the tag up at the first beat and drops a block with no
        waiting descriptor without taking a slot. The host rule on tag
        reuse is now in :doc:`interface`
-     - S1_RUN
+     - bench run ``test=discard+orphan_blocks``: 20 blocks after their
+       descriptors expired and 28 after a core reset erased them are each
+       dropped within a cycle of their beats, and afterwards ingest takes
+       as many good blocks as after power-up. The bench also asserts the
+       host rule on its own stimulus. The run failed on RTL copies that
+       take a slot at every lookup or lose one
    * - S2
      - saturating 10-bit (pre-decoder) and 12-bit (full decoder) metrics
        tie on a decodable low-rate candidate with many wrong signs, so the
@@ -168,14 +173,22 @@ stood. Where it failed, the design was changed at the cause and the run kept.
      - the B1 term counts only at a parity step of the running candidate,
        and the metric register is cleared at each start, many cycles
        before the first parity step
-     - S3_RUN
+     - B1 bench run ``test=metric_stop+metric_pairs``: nine pairs, each a
+       candidate stopped by the metric rule or rising above the threshold
+       only after its last parity step, then one that stays below it.
+       Every result equals the model's and the second is never stopped.
+       The run failed on RTL copies without the parity-step condition and
+       with the compare kept from the first candidate
    * - S4
      - a threshold that resets to 0 makes B1 stop almost every valid
        candidate until firmware writes it
      - held already
      - STOP_THRESHOLD resets to 0x3FF, which a metric saturated at 1023
        never exceeds
-     - S4_RUN
+     - ``test=discard+orphan_blocks`` in the B1 bench: STOP_THRESHOLD
+       reads 0x3FF after power-up and after a core reset, and noisy
+       candidates decode as in the base with the register never written.
+       The run failed on an RTL copy that resets the field to 0
    * - S5
      - a write acknowledged by the core just before a core reset reaches
        the host as ``reg_ack`` during the reset, and its value is gone
@@ -190,8 +203,12 @@ stood. Where it failed, the design was changed at the cause and the run kept.
    * - S6
      - the ``llr_ready`` output budget leaves about 400 ps from the clock
        pin, and the tree's insertion delay takes most of it
-     - held already
-     - sign-off times every port path with the propagated clock tree and
-       extracted wires
-     - S6_RUN
+     - held already, as the budget is defined
+     - the budgets count from the mean arrival of ``clk_core`` at the port
+       registers (:doc:`integration`), so the chip's tree, not the block,
+       carries the insertion delay. Sign-off times every port path that
+       way with the propagated tree and extracted wires
+     - slack check of the third whole run: ``llr_ready`` +166.3 ps at the
+       slow corner in ``func``, with the clock at the leaves 264 to 293 ps
+       after the port (``make own-checks``)
 

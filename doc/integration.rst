@@ -51,8 +51,11 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low, and must stay
 low for at least four cycles of their clock with the clock running. Each is
-synchronized inside the block. A reset of one domain alone is allowed at any
-time, and its outcome is given in :doc:`interface`. ``test_mode`` must be 0
+synchronized inside the block. A core reset closes the core's ports two
+``clk_core`` cycles after ``rst_core_n`` falls and resets the core's registers
+16 cycles later, so that the register port can hold back an access first. A
+reset of one domain alone is allowed at any time, and its outcome is given in
+:doc:`interface`. ``test_mode`` must be 0
 in functional use, since it bypasses the reset synchronizers.
 
 Firmware

@@ -384,8 +384,8 @@ SRAM, so a later read of any register sees the write's effect.
 B1 stepping
 -----------
 
-The B1 stepping is the same RTL built with the define ``RATHLIN_B1``. It
-adds two rules and changes nothing else.
+The B1 stepping is the base RTL with ``eco/b1.patch`` applied
+(:doc:`stepping`). It adds two rules and changes nothing else.
 
 - Metric stop. After a parity bit, the pre-decoder also stops the candidate
   when PRE_METRIC, as it stood before that bit's decision, is greater than

@@ -75,14 +75,23 @@ Cost
      - Cells
      - Made of
    * - metric stop
-     - 32
+     - 35
      - 28 for the compare (a NAND2 for bit 0, then a NAND2, a NOR2 and an
-       AOI21 for each bit), the ``metric_over_q`` flop, an inverter and two
-       NOR2 into the stop term
+       AOI21 for each bit), two inverters where a metric bit has no net of
+       the polarity its stage needs, the ``metric_over_q`` flop, and four
+       cells for the join: an inverter on the flop, a NOR2 for
+       ``l2_now & l2_parity``, an inverter on the base's stop term and an
+       AOI21 that takes every load of that term
    * - deadline flag
-     - 7
-     - the flag flop, two AOI21, an inverter, a NOR2 and two NAND2
+     - 9
+     - the flag flop, two AOI21, a NOR2, two NAND2 and three inverters, two
+       of which carry the scheduler's drop event from beside its register,
+       because one more long wire on that register's output broke the slew
+       limit at the slow corner
 
-The metric stop misses the limit of under 30 gates. The flop has only an
-inverted output, and the base has no net for the two failed-child terms
-together, in either polarity, so the join takes three cells.
+The metric stop misses the limit of under 30 gates. Synthesis spreads the
+base's stop rule over two gates (an AO331 and an AO32), so no single input
+takes the new term as an AND, and the script rebuilds the term at its
+output. The script tries an input of the stop gate, and the gates that feed
+only it, before it falls back to that, and checks every choice by simulation
+against the B1 rule.
