@@ -107,7 +107,8 @@ proc build_levels {loads levels prefix} {
 
 # The clk_reg flops sit in the far corner from the port, and in shift mode
 # their enable is bounded like a crossing into clk_reg, so they get a short
-# branch of their own. The leaves of the core tree drive up to 32 pins, the
+# branch of their own, in SLVT, as are the root and the repeaters: in RVT
+# that branch missed the 1.25 ns bound by 16 ps at the slow corner. The leaves of the core tree drive up to 32 pins, the
 # next level 16 leaves, and the top level leaves a handful for the root.
 # clock_root comes from scan_stitch.tcl.
 set core_loads {}
@@ -123,12 +124,12 @@ foreach item $loads {
 set tree_nets {}
 set loads [concat \
   [build_levels $core_loads {{32 BUFx4_ASAP7_75t_R} {16 BUFx12f_ASAP7_75t_R} {8 BUFx12f_ASAP7_75t_R}} {}] \
-  [build_levels $reg_loads {{12 BUFx8_ASAP7_75t_R} {4 BUFx12f_ASAP7_75t_R}} reg_]]
+  [build_levels $reg_loads {{12 BUFx8_ASAP7_75t_SL} {4 BUFx12f_ASAP7_75t_SL}} reg_]]
 
 # The port's driver is weak and the top level stands far from the port, so a
 # root buffer right at the port carries the long wires.
 set port_box [[$block findBTerm scan_en] getBBox]
-set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] scan_en_buf_root]
+set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] scan_en_buf_root]
 set root_net [odb::dbNet_create $block scan_en_net_root]
 foreach item $loads {
   set iterm [lindex $item 0]
@@ -144,7 +145,7 @@ lappend tree_nets [list $root_net [$port_box xCenter] [$port_box yCenter]]
 # REPEATERS
 # A load more than 80 um from its driver gets its own chain of repeaters
 # along the way, since the wire's delay grows with the square of its length.
-set repeater_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set reach [expr {round(80 * [$block getDbUnitsPerMicron])}]
 set repeaters 0
 foreach item $tree_nets {
