@@ -99,3 +99,30 @@ and placement parasitics. The record column names the run's record.
      - 0
      -
      - ``b1_first.rst``
+   * - layout of commit 4d24717 (16-bit metrics, reset notice, B1 as a patch)
+     - GDS
+     - -15.6 (sign-off, shift); +56.8 func
+     - -0.58 ns
+     - +17.9 (sign-off, FF)
+     - 0
+     - 0
+     - 16,096
+     - ``signoff_third.rst``
+   * - layout of commit 0d37641 (SLVT scan enable branch)
+     - GDS
+     - +46.5 (sign-off)
+     - 0
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 16,204
+     - ``signoff_fourth.rst``
+   * - B1 from the layout of 0d37641 (make b1)
+     - GDS
+     - +37.3 (router)
+     - 0
+     - +18.0 (router, FF)
+     - 0
+     - B1_DRC
+     -
+     - ``b1_second.rst``
