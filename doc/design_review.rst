@@ -64,7 +64,7 @@ of results.
      - each access acknowledged exactly once and never during a core reset,
        with the outcome of each case stated in :doc:`interface`
      - bench runs ``test=r6_reg_crossing`` and, since S5 below,
-       ``test=r5_core_reset +then=r6_reset_ack``
+       ``test=r5_core_reset+r6_reset_ack``
    * - R7
      - ``scan_en`` held by case analysis in both modes keeps an inserted
        enable at one value in every mode, and with SE at 1 the timer passes
@@ -163,7 +163,7 @@ stood. Where it failed, the design was changed at the cause and the run kept.
      - path metrics, penalties and the scheduler's survivor order are
        16-bit and never saturate for N <= 512; PRE_METRIC and the B1
        compare read a copy saturated at 1023
-     - bench run ``test=noise +then=wide_metric`` (eight cases with metrics
+     - bench run ``test=noise+wide_metric`` (eight cases with metrics
        from 1,326 to 5,793), which failed on the earlier RTL with every
        case STOPPED
    * - S3
@@ -197,7 +197,7 @@ stood. Where it failed, the design was changed at the cause and the run kept.
        a notice to the register port; the core's registers are reset 16
        cycles later. The register port withholds ``reg_ack`` and sends an
        unacknowledged access again after the reset (:doc:`interface`)
-     - bench run ``test=r5_core_reset +then=r6_reset_ack`` (56 trials),
+     - bench run ``test=r5_core_reset+r6_reset_ack`` (56 trials),
        which failed on the earlier RTL, and the ``reg_ack`` assertion in
        every run
    * - S6
@@ -208,7 +208,7 @@ stood. Where it failed, the design was changed at the cause and the run kept.
        registers (:doc:`integration`), so the chip's tree, not the block,
        carries the insertion delay. Sign-off times every port path that
        way with the propagated tree and extracted wires
-     - slack check of the third whole run: ``llr_ready`` +166.3 ps at the
-       slow corner in ``func``, with the clock at the leaves 264 to 293 ps
+     - slack check of the fourth whole run: ``llr_ready`` +169.6 ps at the
+       slow corner in ``func``, with the clock at the leaves 262 to 291 ps
        after the port (``make own-checks``)
 
