@@ -73,9 +73,9 @@ of results.
      - serious
      - ``func`` holds ``scan_en`` and ``test_mode`` at 0; ``shift`` holds only
        ``test_mode`` at 1 and times ``scan_en``
-     - early sign-off of both modes in CI; shift hold +23.4 ps at SS and
-       +11.4 ps at TT in the second whole sign-off run, where the only miss
-       at FF is a port path shared with func (``runs/signoff_second.rst``)
+     - early sign-off of both modes in CI; in the fourth whole sign-off
+       run, shift setup +95.5 ps and hold +17.8 ps, both modes passing at
+       every corner (``runs/signoff_fourth.rst``)
    * - R8
      - ready outputs taken from registers that clear three cycles into the
        reset accept beats while the logic is in reset
@@ -92,8 +92,8 @@ of results.
        modules where the late changes land, recounted after the tree and
        after hold repair
      - the floorplan check in CI on the placed block; the spare recount on
-       the routed block, 3.03% of 110,246 instances, every cell within
-       12.8 um of a module (``runs/signoff_second.rst``)
+       the routed block of ``0d37641``, 2.82% of 118,533 instances, every
+       cell within 12.7 um of a module (``make own-checks``)
    * - R10
      - a 10-bit comparator built from spares takes about 600 ps at the slow
        corner, against the 250 ps reserved on the stop decision
@@ -101,9 +101,10 @@ of results.
      - the metal-only change registers the comparison in a spare flop and
        ORs it into the stop decision a cycle later; the base keeps 150 ps
        of slack there
-     - ``make b1`` on the routed base: the registered compare, with the
-       router's setup +39.5 ps at the slow corner after the change, and the
-       B1 sign-off run (``runs/b1_first.rst``). The RTL change is
+     - ``make b1`` on the routed base of ``0d37641``: the registered
+       compare, with the router's setup +37.3 ps at the slow corner after
+       the change (``runs/b1_second.rst``); the base keeps +377 ps on the
+       stop decision's loads in the fourth whole run. The RTL change is
        ``eco/b1.patch``, applied to a copy by ``make b1-src``
        (:doc:`stepping`)
    * - R11
