@@ -62,4 +62,53 @@ on the 18 layers through V0.
 Sign-off
 --------
 
-B1_SIGNOFF
+The second whole ``signoff run signoff/rathlin_pdec_b1.toml --record -j 14``
+ran alone on this layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Check
+     - Items
+     - Result
+   * - lock, size, design, structure, placement, grid
+     - all
+     - pass
+   * - bench, coverage, mutants, gatesim
+     - all
+     - pass; the B1 bench runs the same 12 runs on the patched copy
+   * - equiv, rtl, crossings
+     - all
+     - pass against the B1 RTL's own synthesis
+   * - frozen
+     - 7 of 7
+     - no cell added, removed, moved or resized; ports, clock tree, pins,
+       outline and the layers through V0 as in the base
+   * - drc, lvs
+     - all
+     - pass; DRC markers only in the 12 rules that stock blocks break
+   * - power, ir
+     - all
+     - 56.0 mW; drop 1.28% on VDD and 1.45% on VSS
+   * - slack, corners, parasitics
+     - all
+     - setup +46.2 ps func SS and +95.4 ps shift SS, hold +17.6 ps at FF
+   * - electrical
+     - 13 of 15
+     - every limit met. The two failed items are the pending rows of the
+       first B1 run's slew miss, which the run found nothing under; they
+       were removed from ``signoff/pending`` afterwards
+   * - macros, clocks, sdc, constrained, exceptions, routing, goals
+     - all
+     - pass; the router's checker ended last, at 69 minutes
+
+It wrote the B1 rows of ``runs/signoff.csv``, and its verdict was::
+
+  SIGNOFF FAIL rathlin_pdec_b1 (not signed off): 28 passed; failed:
+  electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The only failed items are the two stale pending rows. With them removed, no
+item of this run fails, but no whole B1 run has been made since, so B1 is
+not signed off by a SIGNOFF PASS yet.
+

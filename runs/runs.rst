@@ -119,10 +119,10 @@ and placement parasitics. The record column names the run's record.
      - ``signoff_fourth.rst``
    * - B1 from the layout of 0d37641 (make b1)
      - GDS
-     - +37.3 (router)
+     - +46.2 (sign-off)
      - 0
-     - +18.0 (router, FF)
+     - +17.6 (sign-off, FF)
      - 0
-     - B1_DRC
+     - 0 judged
      -
      - ``b1_second.rst``
