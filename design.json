@@ -9,6 +9,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/kit_register.sv",
     "rtl/reg_port.sv",
     "rtl/regs.sv",
     "rtl/desc_queue.sv",

@@ -9,6 +9,7 @@
     "build/rathlin_pdec_b1/src/rtl/clock_gate.sv",
     "build/rathlin_pdec_b1/src/rtl/sync_cell.sv",
     "build/rathlin_pdec_b1/src/rtl/reset_sync.sv",
+    "build/rathlin_pdec_b1/src/rtl/kit_register.sv",
     "build/rathlin_pdec_b1/src/rtl/reg_port.sv",
     "build/rathlin_pdec_b1/src/rtl/regs.sv",
     "build/rathlin_pdec_b1/src/rtl/desc_queue.sv",

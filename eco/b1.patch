@@ -1,30 +1,45 @@
 --- a/rtl/predecoder.sv
 +++ b/rtl/predecoder.sv
-@@ -727,10 +727,20 @@
+@@ -35,7 +35,7 @@
+   input  logic [31:0]  crc_rdata,
+ 
+   // REGISTERS
+-  input  logic [9:0]   stop_threshold,   // metric stop in B1, read by no base cell
++  input  logic [9:0]   stop_threshold,
+   output logic [9:0]   better_metric,
+   output logic         busy,
+ 
+@@ -745,14 +745,16 @@
    assign better_metric = better_metric_q;
  
-   // STOP DECISION
--  // Stop once both surviving children have failed a parity check.
--  assign stop_decision = l2_now && l2_parity
--                      && |(rank0 & (child_failed_q | child_inactive_q))
--                      && |(rank1 & (child_failed_q | child_inactive_q));
-+  // Stop once both surviving children have failed a parity check, or at a parity step
-+  // when the better metric is above the threshold. The compare is registered on the
-+  // free-running clock, because a 10-bit ripple compare does not fit the cycle ahead of
-+  // the stop decision. It stays exact because better_metric_q is loaded only at a
-+  // level-2 step and l2_now is never high two cycles in a row.
-+  logic metric_over_q;
+   // METRIC STOP ENTRY
+-  // A reserved kit flop on this clock, its D held low by a tie cell. B1 moves D
+-  // to a compare of better_metric_q against the threshold built from spare
+-  // cells, so the flop and its join into the stop rule cost B1 no cell. The
+-  // compare has a whole cycle, because better_metric_q is cleared when a
+-  // candidate starts, many cycles ahead of its first parity step.
++  // The reserved kit flop registers the compare of better_metric_q against the
++  // threshold, which the layout builds from spare cells. The tie cell stays,
++  // with no load. The compare has a whole cycle, because better_metric_q is
++  // cleared when a candidate starts, many cycles ahead of its first parity step.
+   logic metric_tie;
+   logic metric_over_n;
+   logic metric_over;
++  logic metric_above;
 +
-+  always_ff @(posedge clk)
-+    metric_over_q <= better_metric_q > stop_threshold;
-+
-+  assign stop_decision = (l2_now && l2_parity
-+                          && |(rank0 & (child_failed_q | child_inactive_q))
-+                          && |(rank1 & (child_failed_q | child_inactive_q)))
-+                      || (l2_now && l2_parity && metric_over_q);
++  assign metric_above = better_metric_q > stop_threshold;
  
-   always_ff @(posedge gclk) begin
-     if (starting) begin
+   TIELOx1_ASAP7_75t_R u_metric_tie (
+     .L (metric_tie)
+@@ -763,7 +765,7 @@
+     .INVERT (1'b1)
+   ) u_metric_over (
+     .clk (gclk),
+-    .d   (metric_tie),
++    .d   (metric_above),
+     .q   (metric_over),
+     .pin (metric_over_n)
+   );
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
 @@ -137,10 +137,11 @@
@@ -55,8 +70,8 @@
 +
    // CONTROL REGISTERS
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -276,7 +286,7 @@
+     if (!rst_n)
+@@ -295,7 +305,7 @@
      if (sel_id)
        read_value = BLOCK_ID;
      if (status_read)

@@ -35,7 +35,7 @@ module predecoder
   input  logic [31:0]  crc_rdata,
 
   // REGISTERS
-  input  logic [9:0]   stop_threshold,   // metric stop in B1, not used in the base
+  input  logic [9:0]   stop_threshold,   // metric stop in B1, read by no base cell
   output logic [9:0]   better_metric,
   output logic         busy,
 
@@ -699,22 +699,40 @@ module predecoder
 
   // PATH STATE
   // better_metric_q is path 0's metric saturated at 1023, loaded in the same cycle as
-  // path0_metric_q. PRE_METRIC and the B1 threshold compare read only this register, so
+  // path0_metric_q. PRE_METRIC and B1's threshold compare read only this register, so
   // no saturation logic sits between it and them. The saturation is done per child beside
   // the rank logic, which keeps it off the selection path.
   logic [PRE_METRIC_W-1:0]     path0_metric_q;
   logic [PRE_METRIC_W-1:0]     path1_metric_q;
   logic [PRE_METRIC_REG_W-1:0] better_metric_q;
+  logic [PRE_METRIC_REG_W-1:0] better_metric_next;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n || starting) begin
+    if (!rst_n || starting)
       path0_metric_q <= '0;
-      better_metric_q <= '0;
-    end else if (l2_now) begin
+    else if (l2_now)
       path0_metric_q <= rank0_metric;
-      better_metric_q <= rank0_capped;
-    end
   end
+
+  always_comb begin
+    better_metric_next = better_metric_q;
+    if (!rst_n || starting)
+      better_metric_next = '0;
+    else if (l2_now)
+      better_metric_next = rank0_capped;
+  end
+
+  // Kit flops, so that each bit reaches B1's compare from the flop's pin in the
+  // polarity its carry stage takes (complement on bits 2, 4, 6 and 8).
+  kit_register #(
+    .WIDTH  (PRE_METRIC_REG_W),
+    .INVERT (10'b01_0101_0100)
+  ) u_better_metric (
+    .clk (gclk),
+    .d   (better_metric_next),
+    .q   (better_metric_q),
+    .pin ()
+  );
 
   always_ff @(posedge gclk) begin
     if (starting)
@@ -726,11 +744,37 @@ module predecoder
   assign metric = {path1_metric_q, path0_metric_q};
   assign better_metric = better_metric_q;
 
+  // METRIC STOP ENTRY
+  // A reserved kit flop on this clock, its D held low by a tie cell. B1 moves D
+  // to a compare of better_metric_q against the threshold built from spare
+  // cells, so the flop and its join into the stop rule cost B1 no cell. The
+  // compare has a whole cycle, because better_metric_q is cleared when a
+  // candidate starts, many cycles ahead of its first parity step.
+  logic metric_tie;
+  logic metric_over_n;
+  logic metric_over;
+
+  TIELOx1_ASAP7_75t_R u_metric_tie (
+    .L (metric_tie)
+  );
+
+  kit_register #(
+    .WIDTH  (1),
+    .INVERT (1'b1)
+  ) u_metric_over (
+    .clk (gclk),
+    .d   (metric_tie),
+    .q   (metric_over),
+    .pin (metric_over_n)
+  );
+
   // STOP DECISION
-  // Stop once both surviving children have failed a parity check.
+  // Stop at a parity step once both surviving children have failed a parity
+  // check, or when the metric entry is set.
   assign stop_decision = l2_now && l2_parity
-                      && |(rank0 & (child_failed_q | child_inactive_q))
-                      && |(rank1 & (child_failed_q | child_inactive_q));
+                      && ((|(rank0 & (child_failed_q | child_inactive_q))
+                           && |(rank1 & (child_failed_q | child_inactive_q)))
+                          || metric_over);
 
   always_ff @(posedge gclk) begin
     if (starting) begin

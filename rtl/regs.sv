@@ -163,16 +163,35 @@ module regs (
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_threshold <= 10'h3FF;
-      dec_time       <= 24'h78_1E0F;
-    end else begin
-      if (write && sel_stop)
-        stop_threshold <= xreg_wdata[9:0];
-      if (write && sel_dec_time)
-        dec_time <= xreg_wdata[23:0];
-    end
+    if (!rst_n)
+      dec_time <= 24'h78_1E0F;
+    else if (write && sel_dec_time)
+      dec_time <= xreg_wdata[23:0];
   end
+
+  // STOP THRESHOLD
+  // Kit flops hold the field so that B1's compare can take each bit from the
+  // flop's pin in the polarity its carry stage needs (complement on bits 0, 1,
+  // 3, 5, 7 and 9). The reset value 0x3FF keeps the metric stop off.
+  logic [9:0] stop_threshold_next;
+
+  always_comb begin
+    stop_threshold_next = stop_threshold;
+    if (!rst_n)
+      stop_threshold_next = 10'h3FF;
+    else if (write && sel_stop)
+      stop_threshold_next = xreg_wdata[9:0];
+  end
+
+  kit_register #(
+    .WIDTH  (10),
+    .INVERT (10'b10_1010_1011)
+  ) u_stop_threshold (
+    .clk (clk),
+    .d   (stop_threshold_next),
+    .q   (stop_threshold),
+    .pin ()
+  );
 
   // RESULT COUNT
   logic [15:0] results;

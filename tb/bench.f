@@ -4,6 +4,7 @@ rtl/pdec_pkg.sv
 rtl/cand_buf.sv
 rtl/clock_gate.sv
 rtl/decoder.sv
+rtl/kit_register.sv
 rtl/desc_queue.sv
 rtl/ingest.sv
 rtl/output_unit.sv
@@ -27,8 +28,10 @@ rtl/tables.sv
 rtl/traceback.sv
 sim/AO22x1_ASAP7_75t_R.sv
 sim/AO32x1_ASAP7_75t_R.sv
+sim/DFFHQNx1_ASAP7_75t_R.sv
 sim/ICGx2_ASAP7_75t_L.sv
 sim/INVx1_ASAP7_75t_R.sv
+sim/TIELOx1_ASAP7_75t_R.sv
 sim/fakeram7_256x32.sv
 sim/fakeram7_64x256.sv
 sim/fakeram_256x128.sv
