@@ -25,10 +25,9 @@ FLOW_DIR := flow
 STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl global_place.tcl detail_place.tcl \
   cts.tcl global_route.tcl detail_route.tcl hold_eco.tcl finish.tcl views.tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard $(FLOW_DIR)/*.tcl)))
-CORE_UTILIZATION := 48
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) \
-  SYNTH_NETLIST_FILES=$(RESULTS)/1_synth.v CORE_UTILIZATION=$(CORE_UTILIZATION)
+  SYNTH_NETLIST_FILES=$(RESULTS)/1_synth.v
 
 # A stage runs only when the hash of its inputs and settings differs from the
 # one stored by its last good run. Dates play no part, so a fresh checkout, a
@@ -59,7 +58,7 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,$(RESULTS)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_HELPERS) $(SDC_FILES),\
-	  '$(CORE_UTILIZATION) $(PNR_VERSION)',$(RESULTS)/2_floorplan.odb,\
+	  '$(PNR_VERSION)',$(RESULTS)/2_floorplan.odb,\
 	  $(call run_layout,$(FLOW_DIR)/floorplan.tcl,2_floorplan))
 
 pdn: floorplan

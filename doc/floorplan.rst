@@ -14,8 +14,11 @@ stripes can cross. A macro is therefore placed R0 (pins west) or MY (pins
 east), and always with its pins toward the channel (see R11 in
 :doc:`design_review`).
 
-The floorplan script derives every size below from the netlist it reads, so
-the numbers follow the RTL until the outline is frozen.
+The outline was derived from the netlist as below until the RTL was frozen
+at ``4d24717``, and has been fixed since: the core is 207.36 x 308.88 um and
+the die 211.68 x 313.20 um (66,298.2 um2), so a later netlist change moves
+the utilization and not the outline. The floorplan check fails when the
+built core or die differs from these figures.
 
 Outline
 -------
@@ -80,6 +83,11 @@ alone would give less.
      - 207.36 x 311.04
      - 211.68 x 315.36
      - 48.3%
+   * - frozen, synthesis of ``4d24717``
+     - 14,096
+     - 207.36 x 308.88
+     - 211.68 x 313.20
+     - 47.9%
    * - ``DEC_PES`` = 4, planned cell area
      - 5,611
      - 162.00 x 244.08

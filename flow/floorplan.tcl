@@ -36,9 +36,11 @@ proc width_of {key} { return [um [[[macro $key] getMaster] getWidth]] }
 proc height_of {key} { return [um [[[macro $key] getMaster] getHeight]] }
 
 # CORE SIZE
-# Flops are counted at their scan twin's size, since they are swapped below.
-set target_utilization [env_or CORE_UTILIZATION 48]
-set aspect [env_or CORE_ASPECT_RATIO 1.5]
+# The outline was frozen with the RTL, from 48% utilization on a 1.5:1 core
+# (doc/floorplan.rst), so later netlist changes keep it. The cell area is
+# still summed for the report, with flops at their scan twin's size.
+set core_width 207.36
+set core_height 308.88
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -54,13 +56,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
 
 # With two path-LLR SRAMs (DEC_PES = 4) llr1 takes llr2's place in the east
-# column, so the inner column is shorter and the core keeps its shape and
-# utilization. The inner column must fit whatever the cell area.
+# column, so the inner column is shorter.
 set column_gap 5.0
 if {$wide_decoder} {
   set column_keys {psum llr0 llr1 map path0}
@@ -74,12 +72,8 @@ foreach key $column_keys {
   set column_need [expr {$column_need + [height_of $key] + $column_gap + $macro_grid_y}]
 }
 if {$core_height < $column_need} {
-  puts "floorplan: core height raised from [format %.1f $core_height] to the column's [format %.1f $column_need] um"
-  set core_height $column_need
-  set core_width [expr {$core_height / $aspect}]
+  error "floorplan: the inner column needs [format %.1f $column_need] um, more than the core's height"
 }
-set core_width [snap_up $core_width $macro_grid_y]
-set core_height [snap_up $core_height $macro_grid_y]
 
 set margin $macro_grid_y
 set die_width [expr {$core_width + 2 * $margin}]

@@ -45,6 +45,8 @@ proc overlaps {a b} {
 # LIMITS
 set utilization_range {44 56}
 set aspect_range {1.45 1.55}
+set frozen_core {207.36 308.88}
+set frozen_die {211.68 313.20}
 set pin_clearance 25.0
 set keep_out 2.0
 set edge_reach 10.0
@@ -73,6 +75,14 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set aspect [expr {$core_height / $core_width}]
 puts [format "check: core %.2f x %.2f um, aspect %.3f, utilization %.1f%% (cells %.0f um2, macros %.0f um2)" \
   $core_width $core_height $aspect $utilization $cell_area $macro_area]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "check: die %.2f x %.2f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+foreach {what built frozen} [list core [list $core_width $core_height] $frozen_core die [list $die_width $die_height] $frozen_die] {
+  if {abs([lindex $built 0] - [lindex $frozen 0]) > 0.001 || abs([lindex $built 1] - [lindex $frozen 1]) > 0.001} {
+    fail [format "%s %.2f x %.2f um differs from the frozen %.2f x %.2f um" $what {*}$built {*}$frozen]
+  }
+}
 lassign $utilization_range low high
 if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $low $high]
