@@ -480,6 +480,78 @@ def make_metric_pairs(tables):
     return entries
 
 
+# B1 metric stop after a stale metric. HIGH decodes in the base with a metric of 454, and
+# the rule stops it at 300. The LOW candidates stay below 300 throughout. The bench sends
+# them after HIGH has left its metric in the pre-decoder: straight after the stop, after an
+# idle gap and after a core reset. HIGH also goes at the reset value, and the last entry is
+# the second LOW candidate at one below HIGH's final metric, for a threshold written while
+# the pre-decoder is idle.
+CLEAR_THRESHOLD = 300
+CLEAR_HIGH = (164, 432, -2.0, 8600, 0x3301, None, False, 'decoded', (), 8.0)
+CLEAR_LOW = [
+    (40, 108, 2.5, 8610, 0x3302, None, False, 'decoded'),
+    (100, 216, -2.0, 8600, 0x3303, None, False, 'decoded', (), 10.0),
+    (164, 864, 0.5, 8630, 0x3304, None, False, 'decoded'),
+]
+
+
+def stepped_entry(tables, case, threshold):
+    crc_tab = tables.crc_table()
+    stepped = model.decode_candidate(case['llr'], case['desc'], tables.map_table, crc_tab,
+                                     stop_threshold=threshold)
+    return dict(case, b1=stepped, threshold=threshold)
+
+
+def decoded_case(tables, entry):
+    case = make_case(tables, entry, entry[3])
+    case['result'] = model.decode_candidate(case['llr'], case['desc'], tables.map_table, tables.crc_table())
+    if outcome(case, case['result']) != case['want']:
+        raise RuntimeError(f"seed {entry[3]} does not give {case['want']}")
+    return case
+
+
+def make_metric_clear(tables):
+    rows = (tables.next_row, len(tables.sizes))
+    high = decoded_case(tables, CLEAR_HIGH)
+    lows = [decoded_case(tables, entry) for entry in CLEAR_LOW]
+
+    entries = [stepped_entry(tables, high, CLEAR_THRESHOLD)]
+    entries += [stepped_entry(tables, low, CLEAR_THRESHOLD) for low in lows]
+    entries.append(stepped_entry(tables, high, THRESHOLD_RESET))
+    final = high['result']['pre_metric']
+    entries.append(stepped_entry(tables, lows[1], final - 1))
+
+    assert entries[0]['b1']['metric_stop'], 'HIGH is not stopped by the metric rule'
+    assert entries[4]['b1'] == high['result'], 'HIGH is stopped at the reset value'
+    assert CLEAR_THRESHOLD < final < THRESHOLD_RESET, f'HIGH ends at {final}'
+    for entry in entries[1:4] + entries[5:]:
+        assert entry['b1'] == entry['result'], 'the metric rule changes a LOW candidate'
+        assert entry['result']['pre_metric'] < entry['threshold'], 'a LOW candidate ends above the threshold'
+    assert (tables.next_row, len(tables.sizes)) == rows, 'metric_clear needs table rows of its own'
+    return entries
+
+
+# Three wide_metric candidates at STOP_THRESHOLD 1,023 and 1,022. Their path metrics pass
+# 1,023 before the first parity step, so the saturated copy stops them at 1,022 and never
+# at the reset value.
+OFF_CASES = [0, 4, 7]
+
+
+def make_metric_off(tables):
+    rows = (tables.next_row, len(tables.sizes))
+    entries = []
+    for number in OFF_CASES:
+        case = decoded_case(tables, WIDE_METRIC[number])
+        assert case['result']['pre_exact'] > model.PRE_METRIC_REG_MAX
+        off = stepped_entry(tables, case, THRESHOLD_RESET)
+        low = stepped_entry(tables, case, THRESHOLD_RESET - 1)
+        assert off['b1'] == off['result'], f'wide_metric case {number} stops at the reset value'
+        assert low['b1']['metric_stop'], f'wide_metric case {number} is not stopped at 1,022'
+        entries += [off, low]
+    assert (tables.next_row, len(tables.sizes)) == rows, 'metric_off needs table rows of its own'
+    return entries
+
+
 # FILES
 
 def hex_line(value, digits):
@@ -588,6 +660,8 @@ def main():
                         help='seeds to try when a case misses its wanted outcome')
     parser.add_argument('--metric-pairs', action='store_true',
                         help='write or check metric_pairs.hex alone, on the tables of the other groups')
+    parser.add_argument('--metric-clear', action='store_true',
+                        help='write or check metric_clear.hex and metric_off.hex alone, on the same tables')
     args = parser.parse_args()
     cases_dir = Path(args.cases_dir)
 
@@ -597,6 +671,9 @@ def main():
     if args.metric_pairs:
         groups = {'metric_pairs': make_metric_pairs(tables)}
         files = {'metric_pairs.hex': '\n'.join(group_lines(groups['metric_pairs'])) + '\n'}
+    if args.metric_clear:
+        groups = {'metric_clear': make_metric_clear(tables), 'metric_off': make_metric_off(tables)}
+        files = {f'{name}.hex': '\n'.join(group_lines(cases)) + '\n' for name, cases in groups.items()}
 
     if args.check:
         failures = check_files(cases_dir, files)
