@@ -325,7 +325,9 @@ writes, and are acknowledged like any other.
      - RW
      - 0x3FF
      - bits 9:0, pre-decoder metric threshold. The base stores it and
-       ignores it, and B1 stops on it
+       ignores it, and B1 stops on it. PRE_METRIC saturates at 1023, so the
+       reset value turns the B1 metric stop off, and a metric above 1023
+       stops a candidate only at a threshold below 1023
    * - 0x00C
      - DEC_TIME
      - RW
@@ -395,8 +397,9 @@ The B1 stepping is the base RTL with ``eco/b1.patch`` applied
   result, with path 0's metric after the decision. The comparison is
   registered every core cycle, so a write to STOP_THRESHOLD takes effect
   one cycle later than the other registers, and firmware should write it
-  while the pre-decoder is idle. The reset value 0x3FF never stops a
-  candidate, because PRE_METRIC saturates at 1023.
+  while the pre-decoder is idle. PRE_METRIC saturates at 1023, so the reset
+  value 0x3FF turns the metric stop off, and a path metric above 1023 stops a
+  candidate only when STOP_THRESHOLD is below 1023.
 - Deadline flag. STATUS bit 2 is set in the cycle after the scheduler drops
   a candidate at its deadline. That is the first cycle in which the DROPPED
   result can be valid at the result port. The bit stays set until a write
