@@ -1749,6 +1749,182 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the metric pairs");
   endtask
 
+  // B1 OUTCOMES
+  function automatic void use_b1_outcomes();
+    foreach (cases[i]) begin
+      cases[i].status     = cases[i].b1_status;
+      cases[i].metric     = cases[i].b1_metric;
+      cases[i].pre_metric = cases[i].b1_pre_metric;
+      if (cases[i].status != ST_DECODED)
+        cases[i].payload = '0;
+    end
+  endfunction
+
+  // The second block must be complete before the first result, so that the second
+  // candidate starts as soon as the first leaves the pre-decoder.
+  task automatic send_back_to_back(int lead_case, int follow_case, string what);
+    int     first;
+    int     follow;
+    longint lead_result;
+
+    first = result_at.size();
+    void'(send_case(lead_case));
+    follow = send_case(follow_case);
+    wait_results();
+    lead_result = -1;
+    for (int r = first; r < result_at.size(); r++)
+      if (result_cases[r] == lead_case && lead_result < 0)
+        lead_result = result_at[r];
+    if (lead_result < 0 || !block_end_at.exists(follow) || block_end_at[follow] >= lead_result)
+      fail($sformatf("%s: the second block was not complete before the first result", what));
+  endtask
+
+  // STALE METRIC
+  // HIGH leaves a metric above the threshold in the pre-decoder, and a LOW candidate that
+  // follows must end as the model says: straight after HIGH's stop, after an idle gap, after
+  // a threshold written below HIGH's final metric while idle, and as the first candidate
+  // after a core reset. In the base HIGH decodes and every threshold changes nothing.
+  localparam int HIGH_CASE     = 0;
+  localparam int HIGH_OFF_CASE = 4;     // HIGH at the reset value
+  localparam int LATE_CASE     = 5;     // LOW at one below HIGH's final metric
+  localparam int IDLE_GAP      = 200;
+  localparam int METRIC_POLLS  = 200;
+
+  task automatic test_metric_clear();
+    logic [31:0] threshold;
+    logic [31:0] value;
+    int          serial;
+    bit          below;
+    bit          above;
+
+    load_group("metric_clear");
+    if (cases.size() != 6) begin
+      fail($sformatf("metric_clear holds %0d cases, not 6", cases.size()));
+      return;
+    end
+    foreach (cases[i])
+      if (!cases[i].stepped)
+        fail($sformatf("metric_clear case %0d carries no B1 outcome", i));
+    threshold = 32'(cases[HIGH_CASE].threshold);
+    if (cases[HIGH_CASE].b1_status != ST_STOPPED || cases[HIGH_CASE].b1_pre_metric <= threshold[9:0])
+      fail("HIGH is not stopped above its threshold in the model");
+    for (int i = 1; i <= 3; i++)
+      if (cases[i].threshold != threshold[9:0] || cases[i].status != ST_DECODED || cases[i].b1_status != ST_DECODED)
+        fail($sformatf("metric_clear case %0d is not a LOW candidate at %0d", i, threshold));
+    if (cases[HIGH_OFF_CASE].threshold != STOP_THRESHOLD_RESET[9:0] || cases[HIGH_OFF_CASE].b1_status != ST_DECODED
+        || cases[HIGH_OFF_CASE].pre_metric <= threshold[9:0])
+      fail("HIGH does not decode above the LOW threshold at the reset value");
+    if (cases[LATE_CASE].threshold >= cases[HIGH_OFF_CASE].pre_metric || cases[LATE_CASE].b1_status != ST_DECODED)
+      fail("the late LOW threshold is not below HIGH's final metric");
+    if (B1)
+      use_b1_outcomes();
+    start_up();
+    load_tables();
+
+    // LOW straight after HIGH
+    reg_write(REG_STOP_THRESHOLD, threshold);
+    send_back_to_back(HIGH_CASE, 1, "LOW straight after HIGH");
+
+    // LOW after an idle gap
+    void'(send_case(HIGH_CASE));
+    wait_results();
+    wait_cycles(IDLE_GAP);
+    reg_expect(REG_PRE_METRIC, 32'(cases[HIGH_CASE].pre_metric), 32'h3FF, "PRE_METRIC while idle after HIGH");
+    void'(send_case(2));
+    void'(send_case(3));
+    wait_results();
+    reg_expect(REG_PRE_METRIC, 32'(cases[3].pre_metric), 32'h3FF, "PRE_METRIC after LOW");
+
+    // threshold written while idle
+    reg_write(REG_STOP_THRESHOLD, 32'(cases[HIGH_OFF_CASE].threshold));
+    void'(send_case(HIGH_OFF_CASE));
+    wait_results();
+    reg_expect(REG_PRE_METRIC, 32'(cases[HIGH_OFF_CASE].pre_metric), 32'h3FF, "PRE_METRIC after HIGH at the reset value");
+    reg_write(REG_STOP_THRESHOLD, 32'(cases[LATE_CASE].threshold));
+    void'(send_case(LATE_CASE));
+    wait_results();
+
+    // core reset after HIGH's stop
+    reg_write(REG_STOP_THRESHOLD, threshold);
+    void'(send_case(HIGH_CASE));
+    wait_results();
+    core_reset_pulse(6);
+    wait_core_live();
+    reg_expect(REG_PRE_METRIC, 32'd0, '1, "PRE_METRIC after a core reset");
+    reg_write(REG_STOP_THRESHOLD, threshold);
+    void'(send_case(1));
+    wait_results();
+
+    // core reset with HIGH in flight
+    // HIGH goes at the reset value, so that it is still in flight when its metric has
+    // passed the LOW threshold. Its metric never falls, so PRE_METRIC must first read at or
+    // below the threshold, or the value above it could be one left from an earlier candidate.
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    serial = send_case(HIGH_OFF_CASE);
+    wait_block_end(serial);
+    below = 1'b0;
+    above = 1'b0;
+    for (int i = 0; i < METRIC_POLLS && !above; i++) begin
+      reg_read(REG_PRE_METRIC, value);
+      below |= value[9:0] <= threshold[9:0];
+      above = below && value[9:0] > threshold[9:0];
+    end
+    if (!above)
+      fail($sformatf("PRE_METRIC did not rise above %0d with HIGH in flight", threshold));
+    else if (records[serial].state == DESC_DONE)
+      fail("HIGH had its result before the core reset");
+    info($sformatf("core reset with HIGH in flight at PRE_METRIC %0d", value[9:0]));
+    core_reset_pulse(6);
+    wait_core_live();
+    reg_write(REG_STOP_THRESHOLD, threshold);
+    void'(send_case(3));
+    wait_results();
+
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    check_quiet_registers("after the stale metrics");
+  endtask
+
+  // THRESHOLD 1,023
+  // Each candidate's path metric is far above 1,023 at its first parity step. In B1 the
+  // reset value must stop none of them and 1,022 must stop each one. The first goes at the
+  // threshold as the reset left it.
+  task automatic test_metric_off();
+    load_group("metric_off");
+    if (cases.size() == 0 || cases.size() % 2 != 0)
+      fail($sformatf("metric_off holds %0d cases, not pairs", cases.size()));
+    for (int i = 0; i + 1 < cases.size(); i += 2) begin
+      if (!cases[i].stepped || !cases[i + 1].stepped || cases[i].desc[63:8] != cases[i + 1].desc[63:8]
+          || cases[i].threshold != 10'd1023 || cases[i + 1].threshold != 10'd1022)
+        fail($sformatf("metric_off pair %0d is not one candidate at 1,023 and 1,022", i / 2));
+      if (cases[i].status != ST_DECODED || cases[i].pre_metric != 10'h3FF)
+        fail($sformatf("metric_off pair %0d does not decode above 1,023 in the base", i / 2));
+      if (cases[i].b1_status != ST_DECODED || cases[i + 1].b1_status != ST_STOPPED)
+        fail($sformatf("metric_off pair %0d: B1 gives %s at 1,023 and %s at 1,022", i / 2,
+                       status_name(cases[i].b1_status), status_name(cases[i + 1].b1_status)));
+    end
+    if (B1)
+      use_b1_outcomes();
+    start_up();
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after reset");
+    load_tables();
+
+    foreach (cases[i]) begin
+      if (i > 0)
+        reg_write(REG_STOP_THRESHOLD, 32'(cases[i].threshold));
+      void'(send_case(i));
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after metric_off case %0d at threshold %0d", i, cases[i].threshold));
+    end
+
+    // back to back at the reset value
+    reg_write(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET);
+    for (int i = 0; i < cases.size(); i += 2)
+      void'(send_case(i));
+    wait_results();
+    check_quiet_registers("after the metric_off cases");
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure();
     int rounds;
@@ -2588,6 +2764,8 @@ module rathlin_pdec_tb;
         "deadline":         test_deadline();
         "metric_stop":      test_metric_stop();
         "metric_pairs":     test_metric_pairs();
+        "metric_clear":     test_metric_clear();
+        "metric_off":       test_metric_off();
         "backpressure":     test_backpressure();
         "r5_core_reset":    test_r5_core_reset();
         "r6_reset_ack":     test_r6_reset_ack();
