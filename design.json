@@ -77,7 +77,7 @@
       "+test=r8_reset_ports",
       "+test=discard+orphan_blocks",
       "+test=workload",
-      "+test=metric_stop+metric_pairs"
+      "+test=metric_stop+metric_pairs+metric_clear+metric_off"
     ]
   },
   "spec": "doc/spec.rst",
