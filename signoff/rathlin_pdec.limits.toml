@@ -81,3 +81,9 @@ max = 1300
 [[goal]]
 figure = "bench_decode_cycles"
 max = 1900
+
+# outline fixed at RTL freeze from the 48% starting utilization on a 1.5:1
+# core; the frozen die measures 66,298.2 um2
+[[goal]]
+figure = "die_area_um2"
+max = 66300
