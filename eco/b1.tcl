@@ -23,358 +23,120 @@ puts "eco: base [file normalize $base_results/6_final.odb], [llength $print_befo
 set core_reset_n [pin_net [eco_inst u_core_reset_sync.u_bypass] Y]
 
 # CHANGE 1: METRIC STOP
-# B1 also stops at a parity step when metric_over_q, the registered compare
-# better_metric_q > stop_threshold, is set. The stop term is found by
-# function: the gate whose output equals the complement of the base rule,
-# l2_now & l2_parity & both children failed.
+# B1 also stops at a parity step when the registered compare
+# better_metric_q > stop_threshold is set. The base holds the register and
+# its join into the stop rule (u_predecoder.u_metric_over, D on a tie cell),
+# so the change is the compare alone, moved onto that D pin.
 set change metric
-set metric_regs [eco_registers {^u_predecoder\.better_metric_q\[(\d+)\]\$} 10]
-set threshold_regs [eco_registers {^u_regs\.stop_threshold\[(\d+)\]\$} 10]
-foreach inst $metric_regs {
-  lappend metric_polarity [register_polarity $inst $core_reset_n 0]
-}
-foreach inst $threshold_regs {
-  lappend threshold_polarity [register_polarity $inst $core_reset_n 1]
-}
-puts "eco: metric polarity $metric_polarity, threshold polarity $threshold_polarity (1 stores the complement)"
-
-set l2_now [eco_register {^u_predecoder\.l2_now\$}]
-set l2_parity [eco_register {^u_predecoder\.l2_parity\$}]
-if {[register_polarity $l2_now $core_reset_n 0]} {
-  eco_fail "l2_now stores its complement"
-}
-set child_wins [eco_registers {^u_predecoder\.child_wins\[(\d+)\]\$} 6]
-set child_failed [eco_registers {^u_predecoder\.child_failed_q\[(\d+)\]\$} 4]
-set child_inactive [eco_registers {^u_predecoder\.child_inactive_q\[(\d+)\]\$} 4]
-set l2_info [eco_register {^u_predecoder\.l2_info\$}]
-
-# Base stop rule from the registers, as in rtl/predecoder.sv. These
-# registers have no reset, so the polarity in which synthesis stored each
-# of them is found below, against the gate that computes the rule.
-set rule_registers [concat $child_wins $child_failed $child_inactive [list $l2_info]]
-set rule_polarity [lrepeat [llength $rule_registers] 0]
-
-proc rule_word {inst} {
-  return [register_word $inst [lindex $::rule_polarity [lsearch -exact $::rule_registers $inst]]]
+set metric_regs [eco_registers {^u_predecoder\.u_better_metric\.g_bit\[(\d+)\]\.u_flop$} 10]
+set threshold_regs [eco_registers {^u_regs\.u_stop_threshold\.g_bit\[(\d+)\]\.u_flop$} 10]
+set over_reg [eco_register {^u_predecoder\.u_metric_over\.g_bit\[0\]\.u_flop$}]
+set tie [eco_register {^u_predecoder\.u_metric_tie$}]
+set tie_net [pin_net $tie L]
+if {[pin_net $over_reg D] ne $tie_net} {
+  eco_fail "[$over_reg getName]/D is not on the tie cell"
 }
 
-proc stop_rule {} {
-  foreach inst $::child_wins {
-    lappend w [rule_word $inst]
+# Each operand is the QN pin of its flop. Bit 0 and the odd bits show the
+# metric and the complement of the threshold, the even bits the complement
+# of the metric and the threshold (the masks in rtl/predecoder.sv and
+# rtl/regs.sv). register_polarity gives 1 where QN shows the value.
+for {set bit 0} {$bit < 10} {incr bit} {
+  set even [expr {$bit > 0 && $bit % 2 == 0}]
+  set metric_shows [register_polarity [lindex $metric_regs $bit] $core_reset_n 0]
+  set threshold_shows [register_polarity [lindex $threshold_regs $bit] $core_reset_n 1]
+  if {$metric_shows != !$even || $threshold_shows != $even} {
+    eco_fail "bit $bit: metric QN shows [expr {$metric_shows ? "value" : "complement"}],\
+      threshold QN shows [expr {$threshold_shows ? "value" : "complement"}]"
   }
-  lassign $w w0 w1 w2 w3 w4 w5
-  set wins [list [list $w0 $w1 $w2] [list [invert $w0] $w3 $w4] \
-    [list [invert $w1] [invert $w3] $w5] [list [invert $w2] [invert $w4] [invert $w5]]]
-  set info [rule_word $::l2_info]
-  set first 0
-  set second 0
-  for {set c 0} {$c < 4} {incr c} {
-    lassign [lindex $wins $c] a b d
-    set all [expr {$a & $b & $d}]
-    set two [expr {($a & $b & ~$d) | ($a & ~$b & $d) | (~$a & $b & $d)}]
-    set rank0 [expr {($info & $all) | ($c == 0 ? [invert $info] : 0)}]
-    set rank1 [expr {($info & $two) | ($c == 2 ? [invert $info] : 0)}]
-    set done [expr {[rule_word [lindex $::child_failed $c]] | [rule_word [lindex $::child_inactive $c]]}]
-    set first [expr {$first | ($rank0 & $done)}]
-    set second [expr {$second | ($rank1 & $done)}]
-  }
-  set now [register_word $::l2_now 0]
-  set parity [register_word $::l2_parity 0]
-  return [expr {$now & $parity & $first & $second & $::sim_mask}]
+  lappend metric_pins [pin_net [lindex $metric_regs $bit] QN]
+  lappend threshold_pins [pin_net [lindex $threshold_regs $bit] QN]
 }
+puts "eco: metric and threshold pins in the compare's polarities"
 
-# Both children of a path load the same !active, so child_inactive_q[0] and
-# [1], and [2] and [3], always hold one value, and synthesis relies on it.
-# Random words keep that.
-proc sim_pairs {} {
-  foreach {first second} {0 1 2 3} {
-    sim_force [pin_net [lindex $::child_inactive $second] QN] [sim [pin_net [lindex $::child_inactive $first] QN]]
+# The base must keep its margin at the slow corner on the stop decision (the
+# paths from the reserved flop through the stop rule) and on the loads of
+# better_metric_q, where the compare will hang.
+read_spef -corner slow $base_results/6_final.spef
+read_spef -corner fast $base_results/6_final.spef
+set base_margin [env_or B1_BASE_MARGIN 150]
+foreach {what from} [list "stop decision" [list $over_reg] "better_metric_q loads" $metric_regs] {
+  set pins [get_pins [lmap inst $from {expr {"[$inst getName]/CLK"}}]]
+  set path [find_timing_paths -from $pins -path_delay max -corner slow]
+  set slack [get_property $path slack]
+  puts [format "eco: base %s setup %.1f ps at the slow corner, to %s" $what $slack \
+    [get_full_name [get_property $path endpoint]]]
+  if {$slack < $base_margin} {
+    eco_fail [format "the base keeps %.1f ps on the %s, under %s ps" $slack $what $base_margin]
   }
 }
-
-proc ones {word} {
-  set count 0
-  while {$word != 0} {
-    incr count [expr {$word & 1}]
-    set word [expr {$word >> 1}]
-  }
-  return $count
+set stop_load [get_property [find_timing_paths -from [get_pins [$over_reg getName]/CLK] -path_delay max -corner slow] endpoint]
+set slack [get_property [find_timing_paths -to $stop_load -path_delay max -corner slow] slack]
+puts [format "eco: base setup %.1f ps at the slow corner into %s, from any start" $slack [get_full_name $stop_load]]
+if {$slack < $base_margin} {
+  eco_fail [format "the base keeps %.1f ps into the stop decision's load, under %s ps" $slack $base_margin]
 }
+set path [find_timing_paths -from [get_pins [$over_reg getName]/CLK] -path_delay min -corner fast]
+puts [format "eco: base stop decision hold %.1f ps at the fast corner" [get_property $path slack]]
 
-# Polarities that make the rule's complement equal a gate's output on one
-# random set, by flipping one register at a time while that lowers the
-# mismatches; then checked on two more sets.
-proc rule_matches {out} {
-  set ::rule_polarity [lrepeat [llength $::rule_registers] 0]
-  sim_start 21
-  sim_pairs
-  set word [sim $out]
-  set best [ones [expr {$word ^ [invert [stop_rule]]}]]
-  set improved 1
-  while {$best > 0 && $improved} {
-    set improved 0
-    for {set k 0} {$k < [llength $::rule_registers]} {incr k} {
-      lset ::rule_polarity $k [expr {1 - [lindex $::rule_polarity $k]}]
-      set count [ones [expr {$word ^ [invert [stop_rule]]}]]
-      if {$count < $best} {
-        set best $count
-        set improved 1
-      } else {
-        lset ::rule_polarity $k [expr {1 - [lindex $::rule_polarity $k]}]
-      }
-    }
-  }
-  if {$best > 0} {
-    return 0
-  }
-  foreach seed {22 23} {
-    sim_start $seed
-    sim_pairs
-    if {[sim $out] != [invert [stop_rule]]} {
-      return 0
-    }
-  }
-  return 1
+# Carry chain of MAJ(metric, ~threshold, carry) from bit 0 up. Bit 0 gives
+# the inverted carry, and each AOI21 stage inverts it again, so bit 9 gives
+# greater. Each stage takes the spares nearest the middle of its operands.
+set anchor [centre $over_reg]
+set anchor_name [plain_name $over_reg]
+proc operand_point {bit} {
+  set a [centre [lindex $::metric_regs $bit]]
+  set b [centre [lindex $::threshold_regs $bit]]
+  return [list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] [expr {([lindex $a 1] + [lindex $b 1]) / 2.0}]]
 }
 
-set l2_nets {}
-foreach inst [list $l2_now $l2_parity] {
-  foreach item [repeated_nets [pin_net $inst QN]] {
-    lappend l2_nets [[lindex $item 0] getName]
-  }
-}
-# The gate is searched for up to three gates behind l2_now and l2_parity,
-# because synthesis may split the rule over several.
-set stop_gate ""
-set frontier [lsort -unique $l2_nets]
-set visited {}
-for {set depth 1} {$depth <= 3 && $stop_gate eq ""} {incr depth} {
-  set next {}
-  foreach name $frontier {
-    foreach iterm [loads [$block findNet $name]] {
-      set inst [$iterm getInst]
-      if {[$inst getName] in $visited || [string match spare_* [$inst getName]]} {
-        continue
-      }
-      lappend visited [$inst getName]
-      set pin [output_pin_of_master [$inst getMaster]]
-      if {$pin eq "" || [sim_template [[$inst getMaster] getName] $pin] eq ""} {
-        continue
-      }
-      set out [pin_net $inst $pin]
-      lappend next [$out getName]
-      if {![is_repeater [$inst getMaster]] && [rule_matches $out]} {
-        set stop_gate $inst
-        break
-      }
-    }
-    if {$stop_gate ne ""} {
-      break
-    }
-  }
-  set frontier [lsort -unique $next]
-}
-if {$stop_gate eq ""} {
-  eco_fail "no gate computes the complement of the base stop rule"
-}
-set stop_out [pin_net $stop_gate [output_pin $stop_gate]]
-set anchor [centre $stop_gate]
-set anchor_name [plain_name $stop_gate]
-puts "eco: metric stop term [$stop_gate getName] ([[$stop_gate getMaster] getName]), output [$stop_out getName],\
-  register polarities $rule_polarity"
-
-# Comparator better_metric_q > stop_threshold: a carry chain of
-# MAJ(metric, ~threshold, carry) from bit 0 up. Bit 0 gives the inverted
-# carry, and each AOI21 stage inverts it again, so bit 9 gives greater.
-set stages {}
-for {set bit 9} {$bit >= 1} {incr bit -1} {
-  set aoi [take_spare aoi21 $anchor]
-  set point [centre $aoi]
-  dict set stages $bit [list $aoi [take_spare nand2 $point] [take_spare nor2 $point]]
-}
-set first_nand [take_spare nand2 [centre [lindex [dict get $stages 1] 0]]]
-
-proc metric_operands {bit point} {
-  # Bit 0 and the odd bits, which see the inverted carry, take metric and
-  # ~threshold; the even bits take ~metric and threshold.
-  set complement [expr {$bit > 0 && $bit % 2 == 0}]
-  set metric [operand [lindex $::metric_regs $bit] [lindex $::metric_polarity $bit] $complement $point b1_metric_$bit]
-  set threshold [operand [lindex $::threshold_regs $bit] [lindex $::threshold_polarity $bit] \
-    [expr {!$complement}] $point b1_threshold_$bit]
-  return [list $metric $threshold]
-}
-
-lassign [metric_operands 0 [centre $first_nand]] metric threshold
-set carry [gate $first_nand [list A $metric B $threshold] b1_carry_1_n]
+set first_nand [take_spare nand2 [operand_point 0]]
+set carry [gate $first_nand [list A [lindex $metric_pins 0] B [lindex $threshold_pins 0]] b1_carry_1_n]
 for {set bit 1} {$bit <= 9} {incr bit} {
-  lassign [dict get $stages $bit] aoi nand nor
-  lassign [metric_operands $bit [centre $aoi]] metric threshold
-  set nand_net [gate $nand [list A $metric B $threshold] b1_stage_${bit}_nand]
-  set nor_net [gate $nor [list A $metric B $threshold] b1_stage_${bit}_nor]
+  set point [operand_point $bit]
+  set aoi [take_spare aoi21 $point]
+  set nand [take_spare nand2 $point]
+  set nor [take_spare nor2 $point]
+  set operands [list A [lindex $metric_pins $bit] B [lindex $threshold_pins $bit]]
+  set nand_net [gate $nand $operands b1_stage_${bit}_nand]
+  set nor_net [gate $nor $operands b1_stage_${bit}_nor]
   set name [expr {$bit == 9 ? "b1_metric_greater" : ($bit % 2 ? "b1_carry_[expr {$bit + 1}]" : "b1_carry_[expr {$bit + 1}]_n")}]
   set carry [gate $aoi [list A1 $carry A2 $nand_net B $nor_net] $name]
 }
-set greater $carry
+connect $over_reg D $carry
 
-# metric_over_q: the compare registered on clk_core, in a spare scan flop
-# that keeps its clock leaf and scan chain. It stores the true value, so its
-# QN is ~metric_over_q.
-set over_reg [take_spare sdfh $anchor on_core_clock]
-connect $over_reg D $greater
-incr gates(metric)
-lappend new_registers [list [$over_reg getName] u_predecoder.metric_over_q]
-set over_n [pin_net $over_reg QN]
-
-# Join. The stop gate's output is ~stop, and B1 needs
-# ~(stop | (l2_now & l2_parity & metric_over_q)). Where one input of the gate
-# enters only through an AND with the rest of the rule, that input is ANDed
-# with ~metric_over_q (a NAND2 and an inverter). Each input is tried and the
-# result simulated against the B1 rule; the first that holds is kept.
-proc stop_b1_rule {} {
-  return [expr {[stop_rule] | ([register_word $::l2_now 0] & [register_word $::l2_parity 0] &
-                               [invert [sim $::over_n]])}]
-}
-
-# A gate's output with one input replaced by a word
-proc gate_with {inst pin word} {
-  set template [sim_template [[$inst getMaster] getName] [output_pin $inst]]
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set value([[$input getMTerm] getName]) [sim [$input getNet]]
-    }
-  }
-  set value($pin) $word
-  return [expr "($template) & \$::sim_mask"]
-}
-
-# The stop term when one input of a gate in its cone is ANDed with
-# ~metric_over_q, against the B1 rule
-proc join_holds {inst pin} {
-  set out [pin_net $inst [output_pin $inst]]
-  for {set seed 26} {$seed < 30} {incr seed} {
-    sim_start $seed
-    sim_pairs
-    set held [expr {[sim [pin_net $inst $pin]] & [sim $::over_n]}]
-    sim_force $out [gate_with $inst $pin $held]
-    if {[sim $::stop_out] != [invert [stop_b1_rule]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Gates whose output reaches nothing but the stop gate, up to two levels in
-set join_gates [list $stop_gate]
-set level [list $stop_gate]
-for {set depth 1} {$depth <= 2} {incr depth} {
-  set next {}
-  foreach inst $level {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set source [driver [$iterm getNet]]
-      if {$source eq ""} {
-        continue
-      }
-      set source [$source getInst]
-      set private 1
-      foreach load [loads [$iterm getNet]] {
-        if {[$load getInst] ni $join_gates} {
-          set private 0
-        }
-      }
-      if {$private && $source ni $join_gates && [sim_template [[$source getMaster] getName] [output_pin $source]] ne ""} {
-        lappend join_gates $source
-        lappend next $source
-      }
-    }
-  }
-  set level $next
-}
-
-set join_inst ""
-set join_pin ""
-foreach inst $join_gates {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-        && [join_holds $inst [[$iterm getMTerm] getName]]} {
-      set join_inst $inst
-      set join_pin [[$iterm getMTerm] getName]
-      break
-    }
-  }
-  if {$join_inst ne ""} {
-    break
-  }
-}
-if {$join_inst ne ""} {
-  set join_nand [take_spare nand2 [centre $join_inst]]
-  set held_n [gate $join_nand [list A [pin_net $join_inst $join_pin] B $over_n] b1_stop_hold_n]
-  set held [gate [take_spare inv [centre $join_nand]] [list A $held_n] b1_stop_hold]
-  connect $join_inst $join_pin $held
-  puts "eco: metric stop joins [$join_inst getName]/$join_pin ([[$join_inst getMaster] getName])"
-} else {
-  # Where no such input exists, the term is rebuilt at the output:
-  # ~stop' = AOI21(metric_over_q, l2_now & l2_parity, stop), and every load
-  # of the old output moves to it.
-  set old_loads [loads $stop_out]
-  set over [gate [take_spare inv [centre $over_reg]] [list A $over_n] b1_metric_over]
-  set now_n [nearest_polarity [register_nets $l2_now 0] 1 $anchor]
-  set parity_n [nearest_polarity [register_nets $l2_parity 0] 1 $anchor]
-  if {$now_n eq "" || $parity_n eq ""} {
-    eco_fail "no net carries ~l2_now or ~l2_parity"
-  }
-  set parity_step [gate [take_spare nor2 $anchor] [list A $now_n B $parity_n] b1_parity_step]
-  set stop_true [gate [take_spare inv $anchor] [list A $stop_out] b1_base_stop]
-  set stop_new [gate [take_spare aoi21 $anchor] [list A1 $over A2 $parity_step B $stop_true] b1_stop_n]
-  foreach iterm $old_loads {
-    connect [$iterm getInst] [[$iterm getMTerm] getName] $stop_new
-  }
-  puts "eco: metric stop rebuilt after [$stop_gate getName], [llength $old_loads] loads moved"
-  set stop_out $stop_new
-}
-
-# Check: the register's D against the compare, with cases that share high
-# bits so that every bit of the chain decides some of them, and the new stop
-# term against the rule on the register's value.
+# Check: the flop's D against the compare, with cases that share high bits
+# so that every bit of the chain decides some of them.
 proc check_metric_stop {} {
   for {set seed 31} {$seed < 35} {incr seed} {
     sim_start $seed
-    sim_pairs
     set metric_bits {}
     set threshold_bits {}
     for {set lane 0} {$lane < $::sim_width} {incr lane} {
       set threshold [expr {int(rand() * 1024)}]
       set low [expr {(1 << int(rand() * 11)) - 1}]
-      set metric [expr {$threshold ^ (int(rand() * 1024) & $low)}]
-      lappend metric_bits $metric
+      lappend metric_bits [expr {$threshold ^ (int(rand() * 1024) & $low)}]
       lappend threshold_bits $threshold
     }
     set greater 0
     for {set bit 0} {$bit < 10} {incr bit} {
       set b [pack [lmap value $metric_bits {expr {($value >> $bit) & 1}}]]
       set t [pack [lmap value $threshold_bits {expr {($value >> $bit) & 1}}]]
-      foreach inst [list [lindex $::metric_regs $bit] [lindex $::threshold_regs $bit]] \
-              polarity [list [lindex $::metric_polarity $bit] [lindex $::threshold_polarity $bit]] \
-              word [list $b $t] {
-        sim_force [pin_net $inst QN] [expr {$polarity ? $word : [invert $word]}]
-      }
+      set even [expr {$bit > 0 && $bit % 2 == 0}]
+      sim_force [lindex $::metric_pins $bit] [expr {$even ? [invert $b] : $b}]
+      sim_force [lindex $::threshold_pins $bit] [expr {$even ? $t : [invert $t]}]
       set greater [expr {($b & ~$t) | (~($b ^ $t) & $greater)}]
     }
     if {[sim [pin_net $::over_reg D]] != ($greater & $::sim_mask)} {
-      return 0
-    }
-    if {[sim $::stop_out] != [invert [stop_b1_rule]]} {
       return 0
     }
   }
   return 1
 }
 if {![check_metric_stop]} {
-  eco_fail "the metric stop term does not follow the B1 rule"
+  eco_fail "the metric compare does not follow better_metric_q > stop_threshold"
 }
-puts "eco: metric stop term follows the B1 rule on [expr {4 * $sim_width}] cases"
+puts "eco: metric compare follows better_metric_q > stop_threshold on [expr {4 * $sim_width}] cases"
 
 # CHANGE 2: DEADLINE FLAG
 # STATUS bit 2 is set in the cycle after ev_deadline_drop (the scheduler's
@@ -693,9 +455,9 @@ write_spef $results_dir/6_final.spef
 read_spef -corner slow $results_dir/6_final.spef
 read_spef -corner fast $results_dir/6_final.spef
 report_stage 6_final
-report_checks -path_delay max -corner slow -through [get_pins [$stop_gate getName]/Y] \
-  -format full_clock_expanded >> $reports_dir/6_final.rpt
 report_checks -path_delay max -corner slow -to [get_pins [$over_reg getName]/D] \
+  -format full_clock_expanded >> $reports_dir/6_final.rpt
+report_checks -path_delay min -corner fast -to [get_pins [$over_reg getName]/D] \
   -format full_clock_expanded >> $reports_dir/6_final.rpt
 report_checks -path_delay max -corner slow -to [get_pins [$flag getName]/D] \
   -format full_clock_expanded >> $reports_dir/6_final.rpt
