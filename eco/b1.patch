@@ -9,7 +9,7 @@
    output logic [9:0]   better_metric,
    output logic         busy,
  
-@@ -745,14 +745,16 @@
+@@ -750,14 +750,16 @@
    assign better_metric = better_metric_q;
  
    // METRIC STOP ENTRY
@@ -31,7 +31,7 @@
  
    TIELOx1_ASAP7_75t_R u_metric_tie (
      .L (metric_tie)
-@@ -763,7 +765,7 @@
+@@ -768,7 +770,7 @@
      .INVERT (1'b1)
    ) u_metric_over (
      .clk (gclk),
@@ -40,6 +40,7 @@
      .q   (metric_over),
      .pin (metric_over_n)
    );
+Only in b/rtl: predecoder.sv.orig
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
 @@ -137,10 +137,11 @@

@@ -180,8 +180,13 @@ module predecoder
   function automatic step_decode_t decode_step(input logic [3:0] stage, input logic [8:0] first,
                                                input logic [3:0] stages);
     step_decode_t result;
+    logic [15:0] first_wide;
+    // A stage past 8 holds no node, but the index can reach 15 (a fast step
+    // from stage 0). The padding gives it a defined 0, where a bit select out
+    // of range leaves synthesis a free choice that differs from run to run.
+    first_wide = {7'd0, first};
     result.parent = 9'(10'd1 << stage);
-    result.is_g = first[stage];
+    result.is_g = first_wide[stage];
     result.src_cb = (stage + 4'd1 == stages);
     result.src_ram = !result.src_cb && (stage >= 4'd5);
     result.src_reg = !result.src_cb && !result.src_ram;
