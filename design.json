@@ -69,7 +69,7 @@
       "+test=basic",
       "+test=r1_rate_matching",
       "+test=r2_crc_table",
-      "+test=noise+wide_metric",
+      "+test=noise+wide_metric+frozen_chunk",
       "+test=deadline",
       "+test=backpressure",
       "+test=r5_core_reset+r6_reset_ack",

@@ -480,6 +480,32 @@ def make_metric_pairs(tables):
     return entries
 
 
+# Strong candidates on maps whose leaves 96 to 127 of a map half are all frozen, at 16
+# quantizer steps a unit. The pre-decoder ends the branch at the large rate-0 node that holds
+# those leaves and adds every negative LLR of it in full. Split into smaller rate-0 nodes, the
+# same LLRs would pass through g sums that saturate at 127 and give a smaller penalty. The
+# pre-decoder metrics stay below 1,024, so PRE_METRIC shows them exactly.
+FROZEN_CHUNK = [
+    (60, 432, 2.0, 30014, 0x3000, None, False, None, (), 16.0),
+    (100, 864, -2.0, 30015, 0x3000, None, False, None, (), 16.0),
+]
+
+
+def make_frozen_chunk(tables, limit):
+    rows = (tables.next_row, len(tables.sizes))
+    cases = make_plan(tables, 'frozen_chunk', FROZEN_CHUNK, limit)
+    for number, case in enumerate(cases):
+        info = np.zeros(case['n'], dtype=bool)
+        info[tables.map_index(case['k'], case['n'], case['e'])[1]] = True
+        result = case['result']
+        assert any(not info[half + 96:half + 128].any() for half in range(0, case['n'], 256)), \
+            f'frozen_chunk case {number}: no map half has leaves 96 to 127 frozen'
+        assert not result['pre_stopped'] and result['pre_exact'] <= model.PRE_METRIC_REG_MAX, \
+            f'frozen_chunk case {number}: pre-decoder metric {result["pre_exact"]} is not shown exactly'
+    assert (tables.next_row, len(tables.sizes)) == rows, 'frozen_chunk cases need table rows of their own'
+    return cases
+
+
 # FILES
 
 def hex_line(value, digits):
@@ -588,6 +614,8 @@ def main():
                         help='seeds to try when a case misses its wanted outcome')
     parser.add_argument('--metric-pairs', action='store_true',
                         help='write or check metric_pairs.hex alone, on the tables of the other groups')
+    parser.add_argument('--frozen-chunk', action='store_true',
+                        help='write or check frozen_chunk.hex alone, on the tables of the other groups')
     args = parser.parse_args()
     cases_dir = Path(args.cases_dir)
 
@@ -597,6 +625,9 @@ def main():
     if args.metric_pairs:
         groups = {'metric_pairs': make_metric_pairs(tables)}
         files = {'metric_pairs.hex': '\n'.join(group_lines(groups['metric_pairs'])) + '\n'}
+    elif args.frozen_chunk:
+        groups = {'frozen_chunk': make_frozen_chunk(tables, args.search)}
+        files = {'frozen_chunk.hex': '\n'.join(group_lines(groups['frozen_chunk'])) + '\n'}
 
     if args.check:
         failures = check_files(cases_dir, files)

@@ -2403,6 +2403,22 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the late blocks");
   endtask
 
+  // LARGE RATE-0 NODES
+  // Each candidate goes out alone, and PRE_METRIC must then read the model's pre-decoder
+  // metric, which includes the penalty of the rate-0 node over leaves 96 to 127 of a map half.
+  task automatic test_frozen_chunk();
+    load_group("frozen_chunk");
+    start_up();
+    load_tables();
+    foreach (cases[i]) begin
+      void'(send_case(i));
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after frozen_chunk case %0d", i));
+    end
+    check_quiet_registers("after the frozen_chunk cases");
+  endtask
+
   task automatic time_late_blocks(int count, string what);
     int limit;
     int waited;
@@ -2595,6 +2611,7 @@ module rathlin_pdec_tb;
         "r8_reset_ports":   test_r8_reset_ports();
         "discard":          test_discard();
         "orphan_blocks":    test_orphan_blocks();
+        "frozen_chunk":     test_frozen_chunk();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
