@@ -74,7 +74,7 @@
       "+test=backpressure",
       "+test=r5_core_reset+r6_reset_ack",
       "+test=r6_reg_crossing",
-      "+test=r8_reset_ports",
+      "+test=r8_reset_ports+bypass_reset",
       "+test=discard+orphan_blocks",
       "+test=workload",
       "+test=metric_stop+metric_pairs"

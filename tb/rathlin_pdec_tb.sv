@@ -2403,6 +2403,98 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the late blocks");
   endtask
 
+  // RESETS IN TEST MODE
+  // With test_mode high the raw core reset goes around the synchronizer and the delay line,
+  // both to the ports and to the registers. A pulse of a few cycles must reset the core, and
+  // the ports must open at the first edges after it. The bench's view of the core domain
+  // follows the synchronizer, so the pulse below sets that view from the raw reset.
+  task automatic test_mode_core_pulse(int cycles);
+    test_mode = 1'b1;
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(core_period * 0.1);
+    core_reset_entry();
+    core_closed   = 1'b1;
+    core_in_reset = 1'b1;
+    repeat (cycles - 1) begin
+      @(posedge clk_core);
+      #(core_period * 0.1);
+      core_closed   = 1'b1;
+      core_in_reset = 1'b1;
+      if (llr_ready !== 1'b0 || desc_ready !== 1'b0 || res_valid !== 1'b0)
+        fail("a port is open while rst_core_n is low in test mode");
+    end
+    #(core_period * 0.2);
+    rst_core_n = 1'b1;
+
+    @(posedge clk_core);
+    #(core_period * 0.1);
+    foreach (request_history[i])
+      request_history[i] = 1'b0;
+    core_requested   = 1'b0;
+    core_rise_edges  = 0;
+    core_closed      = 1'b0;
+    core_in_reset    = 1'b0;
+    core_live_cycles = 0;
+  endtask
+
+  task automatic test_bypass_reset();
+    int         index;
+    int         waiting [$];
+    int         waited;
+    int         serial;
+    logic [7:0] tag;
+
+    load_group("basic");
+    index = find_case(128);
+    start_up();
+    load_tables({index});
+
+    // state that a core reset must clear
+    reg_write(REG_STOP_THRESHOLD, 32'h155);
+    reg_write(REG_DEC_TIME, 32'h0012_3456);
+    reg_write(REG_MAP_ROW, 32'd5);
+    reg_write(REG_CRC_ROW, 32'd7);
+    queue_block(index, free_tag(), -1);
+    for (int i = 0; i < 3; i++)
+      waiting.push_back(queue_descriptor(index, free_tag(), ALLOW_CASE, FAR_UNITS));
+    wait_accepted(waiting[2]);
+    wait_cycles(40);
+    expect_status(3'b001, "STATUS before the test-mode reset");
+
+    test_mode_core_pulse(5);
+    waited = 0;
+    while (desc_ready !== 1'b1 && waited < 4) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (desc_ready !== 1'b1)
+      fail("desc_ready still low 4 cycles after a test-mode core reset");
+    wait_cycles(40);
+
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after a test-mode core reset");
+    reg_expect(REG_DEC_TIME, DEC_TIME_RESET, '1, "DEC_TIME after a test-mode core reset");
+    reg_expect(REG_MAP_ROW, 32'd0, '1, "MAP_ROW after a test-mode core reset");
+    reg_expect(REG_CRC_ROW, 32'd0, '1, "CRC_ROW after a test-mode core reset");
+    expect_status(3'b000, "STATUS after a test-mode core reset");
+    check_quiet_registers("after a test-mode core reset");
+    foreach (waiting[i])
+      if (records[waiting[i]].state != DESC_LOST)
+        fail($sformatf("descriptor %0d outlived a test-mode core reset", waiting[i]));
+
+    // the core decodes as before once test_mode is low again
+    test_mode = 1'b0;
+    wait_cycles(4);
+    tag    = free_tag();
+    serial = queue_descriptor(index, tag, ALLOW_CASE, FAR_UNITS);
+    queue_block(index, tag, serial);
+    wait_results(20000);
+    if (records[serial].state != DESC_DONE)
+      fail("no result for the candidate sent after a test-mode core reset");
+  endtask
+
   // LARGE RATE-0 NODES
   // Each candidate goes out alone, and PRE_METRIC must then read the model's pre-decoder
   // metric, which includes the penalty of the rate-0 node over leaves 96 to 127 of a map half.
@@ -2611,6 +2703,7 @@ module rathlin_pdec_tb;
         "r8_reset_ports":   test_r8_reset_ports();
         "discard":          test_discard();
         "orphan_blocks":    test_orphan_blocks();
+        "bypass_reset":     test_bypass_reset();
         "frozen_chunk":     test_frozen_chunk();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
