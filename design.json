@@ -71,11 +71,11 @@
       "+test=r2_crc_table",
       "+test=noise+wide_metric+frozen_chunk",
       "+test=deadline",
-      "+test=backpressure",
+      "+test=backpressure+expiry_backpressure",
       "+test=r5_core_reset+r6_reset_ack",
-      "+test=r6_reg_crossing",
+      "+test=r6_reg_crossing+tag_reuse_deep",
       "+test=r8_reset_ports+bypass_reset",
-      "+test=discard+orphan_blocks",
+      "+test=discard+orphan_blocks+discard_alone",
       "+test=workload",
       "+test=metric_stop+metric_pairs"
     ]

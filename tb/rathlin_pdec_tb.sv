@@ -2495,6 +2495,118 @@ module rathlin_pdec_tb;
       fail("no result for the candidate sent after a test-mode core reset");
   endtask
 
+  // ONE DISCARD AT A TIME
+  // Each malformed block goes out alone and STATUS is read before another beat is sent, so
+  // the discard must come at the beat that breaks the rule. A good block for the same
+  // descriptor follows each one.
+  task automatic discard_alone(int index, int beats, int last_at, string what);
+    int         serial;
+    logic [7:0] tag;
+
+    tag    = free_tag();
+    serial = queue_descriptor(index, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(index, tag, serial, 0, beats, 1'b1, last_at);
+    for (int cycle = 0; cycle < 20000 && !drained(); cycle++)
+      @(posedge clk_core);
+    wait_cycles(20);
+    expect_status(3'b001, {"STATUS after ", what});
+    reg_write(REG_STATUS, 32'd1);
+    if (records[serial].state != DESC_WAITING)
+      fail($sformatf("descriptor %0d is not waiting after %s", serial, what));
+    queue_block(index, tag, serial);
+    wait_results(20000);
+    if (records[serial].state != DESC_DONE)
+      fail($sformatf("no result for descriptor %0d after %s", serial, what));
+    expect_status(3'b000, {"STATUS after the good block that followed ", what});
+  endtask
+
+  task automatic test_discard_alone();
+    int long_case;
+    int short_case;
+
+    load_group("basic");
+    long_case  = find_case(512);
+    short_case = find_case(128);
+    start_up();
+    load_tables({long_case, short_case});
+
+    discard_alone(short_case, 8, -1, "an N = 128 block without llr_last");
+    discard_alone(long_case, 32, -1, "an N = 512 block without llr_last");
+    discard_alone(short_case, 5, 4, "an N = 128 block with llr_last on beat 4");
+    discard_alone(long_case, 31, 30, "an N = 512 block with llr_last on beat 30");
+  endtask
+
+  // EXPIRIES WHILE THE RESULT PORT IS HELD
+  // With res_ready low the result FIFO is full after two results, so later expiries must wait
+  // for room. Every expired descriptor still gives its own result once res_ready rises.
+  task automatic test_expiry_backpressure();
+    int index;
+    int expiring [$];
+
+    load_group("basic");
+    index = find_case(128);
+    start_up();
+
+    res_hold_low = 1'b1;
+    for (int i = 0; i < 6; i++)
+      expiring.push_back(queue_descriptor(index, free_tag(), ALLOW_EXPIRED, 4 + 2 * i));
+    wait_accepted(expiring[5]);
+    wait_cycles(800);
+    if (res_valid !== 1'b1)
+      fail("no result waits at the port after six expiries");
+    res_hold_low = 1'b0;
+    wait_results(4000);
+    foreach (expiring[i])
+      if (records[expiring[i]].state != DESC_DONE)
+        fail($sformatf("descriptor %0d expired under back-pressure without a result", expiring[i]));
+    expect_status(3'b010, "STATUS after expiries under back-pressure");
+    reg_write(REG_STATUS, 32'd2);
+    check_quiet_registers("after expiries under back-pressure");
+  endtask
+
+  // A TAG GIVEN AGAIN ABOVE A FREED ENTRY
+  // A arrives with 24 descriptors waiting ahead of it, and then one of the first eight
+  // expires. B takes A's tag at the end of A's block, while A may still be in the queue, and
+  // can take the lower entry that was freed. A must stay paired with its own block.
+  task automatic test_tag_reuse_deep();
+    int         long_case;
+    int         short_case;
+    int         fillers [$];
+    int         first;
+    int         second;
+    int         waited;
+    logic [7:0] tag;
+
+    load_group("basic");
+    long_case  = find_case(512);
+    short_case = find_case(128);
+    start_up();
+    load_tables({long_case, short_case});
+
+    for (int i = 0; i < 24; i++)
+      fillers.push_back(queue_descriptor(short_case, free_tag(), ALLOW_EXPIRED, i == 8 ? 16 : 500));
+    tag   = free_tag();
+    first = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    wait_accepted(first);
+    waited = 0;
+    while (records[fillers[8]].state != DESC_DONE && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (records[fillers[8]].state != DESC_DONE)
+      fail("the ninth descriptor did not expire");
+
+    queue_block(long_case, tag, first);
+    wait_block_end(first);
+    second = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_block(short_case, tag, second);
+    wait_results(20000);
+    if (records[first].state != DESC_DONE || records[second].state != DESC_DONE)
+      fail($sformatf("descriptors %0d and %0d with one tag ended in states %0d and %0d", first, second,
+                     records[first].state, records[second].state));
+    reg_write(REG_STATUS, 32'd2);
+  endtask
+
   // LARGE RATE-0 NODES
   // Each candidate goes out alone, and PRE_METRIC must then read the model's pre-decoder
   // metric, which includes the penalty of the rate-0 node over leaves 96 to 127 of a map half.
@@ -2704,6 +2816,9 @@ module rathlin_pdec_tb;
         "discard":          test_discard();
         "orphan_blocks":    test_orphan_blocks();
         "bypass_reset":     test_bypass_reset();
+        "discard_alone":    test_discard_alone();
+        "expiry_backpressure": test_expiry_backpressure();
+        "tag_reuse_deep":   test_tag_reuse_deep();
         "frozen_chunk":     test_frozen_chunk();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
