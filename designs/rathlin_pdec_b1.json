@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
-      "+test=r1_rate_matching",
+      "+test=r1_rate_matching+decode_times",
       "+test=r2_crc_table",
       "+test=noise+wide_metric+frozen_chunk",
       "+test=deadline",

@@ -2623,6 +2623,49 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the frozen_chunk cases");
   endtask
 
+  // DECODE TIMES OF LONE CANDIDATES
+  // A core reset clears PERF before each candidate, which then goes out alone. The worst
+  // case (N = 512, K = 164, E = 864) may take no more than the cycles derived from its pruned
+  // tree, 929 in the pre-decoder and 1,636 in the full decoder. The pre-decoder screens every
+  // candidate and the full decoder only the survivors, so every candidate must also leave the
+  // pre-decoder sooner than the full decoder.
+  localparam int PRE_TREE_CYCLES  = 929;
+  localparam int FULL_TREE_CYCLES = 1636;
+
+  task automatic test_decode_times();
+    logic [31:0] perf;
+    int          worst;
+
+    load_group("basic");
+    worst = -1;
+    foreach (cases[i])
+      if (worst < 0 && cases[i].n == 512 && cases[i].k == 164 && cases[i].e == 864 && cases[i].status == ST_DECODED)
+        worst = i;
+    if (worst < 0)
+      fail("no N = 512, K = 164, E = 864 case in the basic group");
+    start_up();
+    load_tables();
+
+    foreach (cases[i]) begin
+      if (cases[i].status != ST_DECODED || (cases[i].n == 512 && i != worst))
+        continue;
+      core_reset_pulse(6);
+      wait_core_live();
+      wait_cycles(20);
+      void'(send_case(i));
+      wait_results();
+      reg_read(REG_PERF, perf);
+      info($sformatf("case %0d, N %0d, K %0d, E %0d: %0d cycles in the pre-decoder, %0d in the full decoder",
+                     i, cases[i].n, cases[i].k, cases[i].e, perf[15:0], perf[31:16]));
+      if (perf[15:0] == 0 || perf[15:0] >= perf[31:16])
+        fail($sformatf("case %0d: %0d cycles in the pre-decoder against %0d in the full decoder",
+                       i, perf[15:0], perf[31:16]));
+      if (i == worst && (perf[15:0] > PRE_TREE_CYCLES || perf[31:16] > FULL_TREE_CYCLES))
+        fail($sformatf("the worst case took %0d and %0d cycles, more than %0d and %0d", perf[15:0], perf[31:16],
+                       PRE_TREE_CYCLES, FULL_TREE_CYCLES));
+    end
+  endtask
+
   task automatic time_late_blocks(int count, string what);
     int limit;
     int waited;
@@ -2820,6 +2863,7 @@ module rathlin_pdec_tb;
         "expiry_backpressure": test_expiry_backpressure();
         "tag_reuse_deep":   test_tag_reuse_deep();
         "frozen_chunk":     test_frozen_chunk();
+        "decode_times":     test_decode_times();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
