@@ -91,3 +91,96 @@ them from the ports:
   LLRs summing to 256 or more in one group on the deciding path;
 - five control mutants in the descriptor queue's expiry scan and ordering and
   in ingest's last-beat check, which the control bar allows.
+
+Fourth-run survivors
+--------------------
+
+The fourth whole run left nine survivors. We copied the RTL for each of them
+into the build folder, made the one change the mutant check describes, and
+worked out from the specification what it changes at the ports. Eight now
+fail a new check, which passes on the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Mutant
+     - Run
+     - Symptom
+   * - ``reset_sync.sv``: ``test_mode_n`` stuck at 1 at pin B1 of the core
+       reset's ``u_bypass``
+     - ``bypass_reset``
+     - STOP_THRESHOLD reads 0x155 after a five-cycle core reset in test
+       mode, expected 0x3FF
+   * - ``predecoder.sv``: ``map_high`` inverted
+     - ``decode_times``
+     - the worst case pre-decodes in 1,027 cycles, at most 929 allowed
+   * - ``pre_node_type.sv``: ``map_bits[98]`` inverted in the OR of chunk 3
+     - ``frozen_chunk``
+     - PRE_METRIC 666, expected 667 (case 0), and 779, expected 791
+   * - ``predecoder.sv``: ``s < code_stages`` stuck at 1 in ``next_found``
+     - ``decode_times``
+     - an N = 128 candidate takes 538 cycles in the pre-decoder and 373 in
+       the full decoder
+   * - ``desc_queue.sv``: ``~exp_valid`` stuck at 1 in ``scan_issue``
+     - ``expiry_backpressure``
+     - three of six expired descriptors never get a result
+   * - ``desc_queue.sv``: the value held after ``exp_valid <= 1'b0`` stuck
+       at 0
+     - ``expiry_backpressure``
+     - four of six expired descriptors never get a result
+   * - ``desc_queue.sv``: ``i == free_index`` stuck at 0 in the age matrix
+       (entries 8 and 24)
+     - ``tag_reuse_deep``
+     - the older of two descriptors with one tag never gets its result
+   * - ``ingest.sv``: ``~head.last`` stuck at 1 in ``missing_last``
+     - ``discard_alone``
+     - STATUS reads 0 after an N = 128 block without ``llr_last``
+
+The new tests are chained into existing runs, so the bench still has twelve.
+
+- ``bypass_reset`` is the first run with ``test_mode`` high. The specification
+  has ``test_mode`` select the raw reset around the synchronizer and the
+  delay line, for the registers and the ports alike, so a core reset of five
+  cycles must reset every core register, keep the ports closed while it lasts
+  and let ``desc_ready`` rise within four cycles after it. The bench's own
+  view of the core domain follows the synchronizer, and the test sets it from
+  the raw reset instead.
+- ``decode_times`` clears PERF with a core reset before each candidate and
+  sends it alone. The worst case (N = 512, K = 164, E = 864) takes 929 and
+  1,636 cycles, the totals of ``doc/cycle_budget.rst``, which the test holds
+  as limits. Every candidate must also leave the pre-decoder before the full
+  decoder. Both pre-decoder mutants give the right results late: inverted
+  ``map_high`` reads the upper map row again and again, and the other one
+  walks on past the last leaf of N = 128 and 256 codes.
+- ``frozen_chunk`` holds two candidates at 16 quantizer steps a unit whose
+  maps freeze leaves 96 to 127 of a half (``gen_cases.py --frozen-chunk``).
+  The mutant splits that rate-0 node, and g sums of two large negative LLRs
+  saturate, so the penalty shrinks. PRE_METRIC is read after each candidate.
+- ``expiry_backpressure`` holds ``res_ready`` low while six descriptors
+  expire. The result FIFO takes two, so the third must wait at the queue.
+- ``tag_reuse_deep`` puts A behind 24 waiting descriptors, lets the ninth
+  expire, and sends B with A's tag as soon as A's block has ended. B takes
+  the freed lower entry while A is still being taken. The mutant ranks B as
+  older, the lookup that stays on through A's block loses A, and A's block is
+  dropped.
+- ``discard_alone`` reads STATUS after each malformed block before another
+  beat is sent. The mutant discards a block without ``llr_last`` only when
+  the next first beat arrives.
+
+The limits in ``decode_times`` are the present schedule's figures. A change
+that costs the pre-decoder or the full decoder cycles will fail there, even
+well inside the 1,300 and 1,900-cycle limits, and must be argued against the
+cycle budget again.
+
+Bit 8 of the full decoder's rate-0 penalty sum has no test yet. The mutant
+is not equivalent, since it clears bit 8 of the running sum at the second
+adder of path slot 2, and a group of eight LLRs whose negative part sums to
+256 to 511 there loses 256. That reaches a port only when the path in slot 2
+at that node is the one reported at the end, and with a metric below 767,
+because the result saturates at 511. We copied the change into the model and
+decoded about 15,000 candidates, with Gaussian noise at 2 to 32 steps a unit
+and with bursts of sign errors on clean codewords. Slot 2 met such a group
+about a hundred times, always on a wrong path that lost later, and no result
+changed. A test needs a candidate built so that the transmitted path sits in
+slot 2 at a large rate-0 node, and we have not found one.
