@@ -96,9 +96,9 @@ Fourth-run survivors
 --------------------
 
 The fourth whole run left nine survivors. We copied the RTL for each of them
-into the build folder, made the one change the mutant check describes, and
-worked out from the specification what it changes at the ports. Eight now
-fail a new check, which passes on the design:
+into the build folder, made the one change that ``mutants/mutants.csv`` and
+the mutated netlist describe, and worked out from the specification what it
+changes at the ports. Seven now fail a new check, which passes on the design:
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +118,6 @@ fail a new check, which passes on the design:
    * - ``pre_node_type.sv``: ``map_bits[98]`` inverted in the OR of chunk 3
      - ``frozen_chunk``
      - PRE_METRIC 666, expected 667 (case 0), and 779, expected 791
-   * - ``predecoder.sv``: ``s < code_stages`` stuck at 1 in ``next_found``
-     - ``decode_times``
-     - an N = 128 candidate takes 538 cycles in the pre-decoder and 373 in
-       the full decoder
    * - ``desc_queue.sv``: ``~exp_valid`` stuck at 1 in ``scan_issue``
      - ``expiry_backpressure``
      - three of six expired descriptors never get a result
@@ -150,9 +146,9 @@ The new tests are chained into existing runs, so the bench still has twelve.
   sends it alone. The worst case (N = 512, K = 164, E = 864) takes 929 and
   1,636 cycles, the totals of ``doc/cycle_budget.rst``, which the test holds
   as limits. Every candidate must also leave the pre-decoder before the full
-  decoder. Both pre-decoder mutants give the right results late: inverted
-  ``map_high`` reads the upper map row again and again, and the other one
-  walks on past the last leaf of N = 128 and 256 codes.
+  decoder. The mutant with ``map_high`` inverted toggles that register, so
+  the pre-decoder reads the upper map row again and again and gives the right
+  result 98 cycles late.
 - ``frozen_chunk`` holds two candidates at 16 quantizer steps a unit whose
   maps freeze leaves 96 to 127 of a half (``gen_cases.py --frozen-chunk``).
   The mutant splits that rate-0 node, and g sums of two large negative LLRs
@@ -173,14 +169,51 @@ that costs the pre-decoder or the full decoder cycles will fail there, even
 well inside the 1,300 and 1,900-cycle limits, and must be argued against the
 cycle budget again.
 
+The mutant check of this bench, run on the base alone, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Fourth run
+     - Now
+   * - all modules
+     - 26 of 30
+     - 29 of 30
+   * - control logic
+     - 15 of 20
+     - 19 of 20
+
+Equivalent survivor
+-------------------
+
+The ``next_found`` mutant changes one iteration of the unrolled loop, the
+compare ``5 < code_stages``. ``code_stages`` is loaded with 7, 8 or 9 at every
+candidate start, before the pre-decoder leaves IDLE, and ``next_found`` is
+read only by logic that waits for a read beat, so outside IDLE. In every state
+that reads it the compare is already 1, and no input sequence can tell the
+mutant from the design. The check cannot prove this, because it starts from
+all zeros, where ``code_stages`` is 0. A copy with the compare stuck at 1 in
+every iteration walks on past the last leaf of N = 128 and 256 codes and
+doubles their pre-decode time (538 cycles against 373 in the full decoder
+for an N = 128 candidate), which ``decode_times`` now catches.
+
+Still without a test
+--------------------
+
 Bit 8 of the full decoder's rate-0 penalty sum has no test yet. The mutant
 is not equivalent, since it clears bit 8 of the running sum at the second
 adder of path slot 2, and a group of eight LLRs whose negative part sums to
 256 to 511 there loses 256. That reaches a port only when the path in slot 2
 at that node is the one reported at the end, and with a metric below 767,
 because the result saturates at 511. We copied the change into the model and
-decoded about 15,000 candidates, with Gaussian noise at 2 to 32 steps a unit
-and with bursts of sign errors on clean codewords. Slot 2 met such a group
-about a hundred times, always on a wrong path that lost later, and no result
-changed. A test needs a candidate built so that the transmitted path sits in
-slot 2 at a large rate-0 node, and we have not found one.
+decoded more than 20,000 candidates, with Gaussian noise at 2 to 32 steps a
+unit and with bursts of sign errors and erasures on clean codewords. Slot 2
+met such a group about a hundred times, always on a wrong path that lost
+later, and no result changed. The nearest candidate uses the map with
+``u_112`` to ``u_127`` frozen: three erased columns with one sign error each
+give the transmitted path a penalty of 300 in the last rate-0 node, but it
+sits in slot 0 there, and no single or double sign error or erasure on top
+of the burst moves it to slot 2. A test needs a candidate built for that,
+and we have not found one.
