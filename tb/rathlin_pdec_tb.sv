@@ -2579,6 +2579,269 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the late blocks");
   endtask
 
+  // RESETS IN TEST MODE
+  // With test_mode high the raw core reset goes around the synchronizer and the delay line,
+  // both to the ports and to the registers. A pulse of a few cycles must reset the core, and
+  // the ports must open at the first edges after it. The bench's view of the core domain
+  // follows the synchronizer, so the pulse below sets that view from the raw reset.
+  task automatic test_mode_core_pulse(int cycles);
+    test_mode = 1'b1;
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(core_period * 0.1);
+    core_reset_entry();
+    core_closed   = 1'b1;
+    core_in_reset = 1'b1;
+    repeat (cycles - 1) begin
+      @(posedge clk_core);
+      #(core_period * 0.1);
+      core_closed   = 1'b1;
+      core_in_reset = 1'b1;
+      if (llr_ready !== 1'b0 || desc_ready !== 1'b0 || res_valid !== 1'b0)
+        fail("a port is open while rst_core_n is low in test mode");
+    end
+    #(core_period * 0.2);
+    rst_core_n = 1'b1;
+
+    @(posedge clk_core);
+    #(core_period * 0.1);
+    foreach (request_history[i])
+      request_history[i] = 1'b0;
+    core_requested   = 1'b0;
+    core_rise_edges  = 0;
+    core_closed      = 1'b0;
+    core_in_reset    = 1'b0;
+    core_live_cycles = 0;
+  endtask
+
+  task automatic test_bypass_reset();
+    int         index;
+    int         waiting [$];
+    int         waited;
+    int         serial;
+    logic [7:0] tag;
+
+    load_group("basic");
+    index = find_case(128);
+    start_up();
+    load_tables({index});
+
+    // state that a core reset must clear
+    reg_write(REG_STOP_THRESHOLD, 32'h155);
+    reg_write(REG_DEC_TIME, 32'h0012_3456);
+    reg_write(REG_MAP_ROW, 32'd5);
+    reg_write(REG_CRC_ROW, 32'd7);
+    queue_block(index, free_tag(), -1);
+    for (int i = 0; i < 3; i++)
+      waiting.push_back(queue_descriptor(index, free_tag(), ALLOW_CASE, FAR_UNITS));
+    wait_accepted(waiting[2]);
+    wait_cycles(40);
+    expect_status(3'b001, "STATUS before the test-mode reset");
+
+    test_mode_core_pulse(5);
+    waited = 0;
+    while (desc_ready !== 1'b1 && waited < 4) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (desc_ready !== 1'b1)
+      fail("desc_ready still low 4 cycles after a test-mode core reset");
+    wait_cycles(40);
+
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after a test-mode core reset");
+    reg_expect(REG_DEC_TIME, DEC_TIME_RESET, '1, "DEC_TIME after a test-mode core reset");
+    reg_expect(REG_MAP_ROW, 32'd0, '1, "MAP_ROW after a test-mode core reset");
+    reg_expect(REG_CRC_ROW, 32'd0, '1, "CRC_ROW after a test-mode core reset");
+    expect_status(3'b000, "STATUS after a test-mode core reset");
+    check_quiet_registers("after a test-mode core reset");
+    foreach (waiting[i])
+      if (records[waiting[i]].state != DESC_LOST)
+        fail($sformatf("descriptor %0d outlived a test-mode core reset", waiting[i]));
+
+    // the core decodes as before once test_mode is low again
+    test_mode = 1'b0;
+    wait_cycles(4);
+    tag    = free_tag();
+    serial = queue_descriptor(index, tag, ALLOW_CASE, FAR_UNITS);
+    queue_block(index, tag, serial);
+    wait_results(20000);
+    if (records[serial].state != DESC_DONE)
+      fail("no result for the candidate sent after a test-mode core reset");
+  endtask
+
+  // ONE DISCARD AT A TIME
+  // Each malformed block goes out alone and STATUS is read before another beat is sent, so
+  // the discard must come at the beat that breaks the rule. A good block for the same
+  // descriptor follows each one.
+  task automatic discard_alone(int index, int beats, int last_at, string what);
+    int         serial;
+    logic [7:0] tag;
+
+    tag    = free_tag();
+    serial = queue_descriptor(index, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(index, tag, serial, 0, beats, 1'b1, last_at);
+    for (int cycle = 0; cycle < 20000 && !drained(); cycle++)
+      @(posedge clk_core);
+    wait_cycles(20);
+    expect_status(3'b001, {"STATUS after ", what});
+    reg_write(REG_STATUS, 32'd1);
+    if (records[serial].state != DESC_WAITING)
+      fail($sformatf("descriptor %0d is not waiting after %s", serial, what));
+    queue_block(index, tag, serial);
+    wait_results(20000);
+    if (records[serial].state != DESC_DONE)
+      fail($sformatf("no result for descriptor %0d after %s", serial, what));
+    expect_status(3'b000, {"STATUS after the good block that followed ", what});
+  endtask
+
+  task automatic test_discard_alone();
+    int long_case;
+    int short_case;
+
+    load_group("basic");
+    long_case  = find_case(512);
+    short_case = find_case(128);
+    start_up();
+    load_tables({long_case, short_case});
+
+    discard_alone(short_case, 8, -1, "an N = 128 block without llr_last");
+    discard_alone(long_case, 32, -1, "an N = 512 block without llr_last");
+    discard_alone(short_case, 5, 4, "an N = 128 block with llr_last on beat 4");
+    discard_alone(long_case, 31, 30, "an N = 512 block with llr_last on beat 30");
+  endtask
+
+  // EXPIRIES WHILE THE RESULT PORT IS HELD
+  // With res_ready low the result FIFO is full after two results, so later expiries must wait
+  // for room. Every expired descriptor still gives its own result once res_ready rises.
+  task automatic test_expiry_backpressure();
+    int index;
+    int expiring [$];
+
+    load_group("basic");
+    index = find_case(128);
+    start_up();
+
+    res_hold_low = 1'b1;
+    for (int i = 0; i < 6; i++)
+      expiring.push_back(queue_descriptor(index, free_tag(), ALLOW_EXPIRED, 4 + 2 * i));
+    wait_accepted(expiring[5]);
+    wait_cycles(800);
+    if (res_valid !== 1'b1)
+      fail("no result waits at the port after six expiries");
+    res_hold_low = 1'b0;
+    wait_results(4000);
+    foreach (expiring[i])
+      if (records[expiring[i]].state != DESC_DONE)
+        fail($sformatf("descriptor %0d expired under back-pressure without a result", expiring[i]));
+    expect_status(3'b010, "STATUS after expiries under back-pressure");
+    reg_write(REG_STATUS, 32'd2);
+    check_quiet_registers("after expiries under back-pressure");
+  endtask
+
+  // A TAG GIVEN AGAIN ABOVE A FREED ENTRY
+  // A arrives with 24 descriptors waiting ahead of it, and then one of the first eight
+  // expires. B takes A's tag at the end of A's block, while A may still be in the queue, and
+  // can take the lower entry that was freed. A must stay paired with its own block.
+  task automatic test_tag_reuse_deep();
+    int         long_case;
+    int         short_case;
+    int         fillers [$];
+    int         first;
+    int         second;
+    int         waited;
+    logic [7:0] tag;
+
+    load_group("basic");
+    long_case  = find_case(512);
+    short_case = find_case(128);
+    start_up();
+    load_tables({long_case, short_case});
+
+    for (int i = 0; i < 24; i++)
+      fillers.push_back(queue_descriptor(short_case, free_tag(), ALLOW_EXPIRED, i == 8 ? 16 : 500));
+    tag   = free_tag();
+    first = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    wait_accepted(first);
+    waited = 0;
+    while (records[fillers[8]].state != DESC_DONE && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (records[fillers[8]].state != DESC_DONE)
+      fail("the ninth descriptor did not expire");
+
+    queue_block(long_case, tag, first);
+    wait_block_end(first);
+    second = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_block(short_case, tag, second);
+    wait_results(20000);
+    if (records[first].state != DESC_DONE || records[second].state != DESC_DONE)
+      fail($sformatf("descriptors %0d and %0d with one tag ended in states %0d and %0d", first, second,
+                     records[first].state, records[second].state));
+    reg_write(REG_STATUS, 32'd2);
+  endtask
+
+  // LARGE RATE-0 NODES
+  // Each candidate goes out alone, and PRE_METRIC must then read the model's pre-decoder
+  // metric, which includes the penalty of the rate-0 node over leaves 96 to 127 of a map half.
+  task automatic test_frozen_chunk();
+    load_group("frozen_chunk");
+    start_up();
+    load_tables();
+    foreach (cases[i]) begin
+      void'(send_case(i));
+      wait_results();
+      reg_expect(REG_PRE_METRIC, 32'(cases[i].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after frozen_chunk case %0d", i));
+    end
+    check_quiet_registers("after the frozen_chunk cases");
+  endtask
+
+  // DECODE TIMES OF LONE CANDIDATES
+  // A core reset clears PERF before each candidate, which then goes out alone. The worst
+  // case (N = 512, K = 164, E = 864) may take no more than the cycles derived from its pruned
+  // tree, 929 in the pre-decoder and 1,636 in the full decoder. The pre-decoder screens every
+  // candidate and the full decoder only the survivors, so every candidate must also leave the
+  // pre-decoder sooner than the full decoder.
+  localparam int PRE_TREE_CYCLES  = 929;
+  localparam int FULL_TREE_CYCLES = 1636;
+
+  task automatic test_decode_times();
+    logic [31:0] perf;
+    int          worst;
+
+    load_group("basic");
+    worst = -1;
+    foreach (cases[i])
+      if (worst < 0 && cases[i].n == 512 && cases[i].k == 164 && cases[i].e == 864 && cases[i].status == ST_DECODED)
+        worst = i;
+    if (worst < 0)
+      fail("no N = 512, K = 164, E = 864 case in the basic group");
+    start_up();
+    load_tables();
+
+    foreach (cases[i]) begin
+      if (cases[i].status != ST_DECODED || (cases[i].n == 512 && i != worst))
+        continue;
+      core_reset_pulse(6);
+      wait_core_live();
+      wait_cycles(20);
+      void'(send_case(i));
+      wait_results();
+      reg_read(REG_PERF, perf);
+      info($sformatf("case %0d, N %0d, K %0d, E %0d: %0d cycles in the pre-decoder, %0d in the full decoder",
+                     i, cases[i].n, cases[i].k, cases[i].e, perf[15:0], perf[31:16]));
+      if (perf[15:0] == 0 || perf[15:0] >= perf[31:16])
+        fail($sformatf("case %0d: %0d cycles in the pre-decoder against %0d in the full decoder",
+                       i, perf[15:0], perf[31:16]));
+      if (i == worst && (perf[15:0] > PRE_TREE_CYCLES || perf[31:16] > FULL_TREE_CYCLES))
+        fail($sformatf("the worst case took %0d and %0d cycles, more than %0d and %0d", perf[15:0], perf[31:16],
+                       PRE_TREE_CYCLES, FULL_TREE_CYCLES));
+    end
+  endtask
+
   task automatic time_late_blocks(int count, string what);
     int limit;
     int waited;
@@ -2773,6 +3036,12 @@ module rathlin_pdec_tb;
         "r8_reset_ports":   test_r8_reset_ports();
         "discard":          test_discard();
         "orphan_blocks":    test_orphan_blocks();
+        "bypass_reset":     test_bypass_reset();
+        "discard_alone":    test_discard_alone();
+        "expiry_backpressure": test_expiry_backpressure();
+        "tag_reuse_deep":   test_tag_reuse_deep();
+        "frozen_chunk":     test_frozen_chunk();
+        "decode_times":     test_decode_times();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
