@@ -127,18 +127,26 @@ gds: finish
 route: gds
 
 # HAND-OFF VIEWS
-# The abstract, a timing model a corner (each in a session of its own), the
-# functional constraints as the timer read them, the constraint sources of
-# both modes, the netlist, the SPEF and the GDS of a routed block, in its
-# views folder.
+# The routed database and its DEF, the netlist, the SPEF and the GDS, the
+# abstract, a timing model a corner (each in a session of its own), each
+# mode's constraints as the timer read them and the constraint sources, in
+# the views folder of a routed block.
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_LAYOUT := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds
+VIEW_FILES = $(addprefix $(RESULTS)/views/,$(VIEW_LAYOUT) $(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+  $(addprefix constraints/,$(notdir $(SDC_FILES))))
+
 define make_views
-	@mkdir -p $(RESULTS)/views
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,$(FLOW_DIR)/views.tcl,views_$(corner)) &&) true
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(RESULTS)/views/
-	mkdir -p $(RESULTS)/views/constraints
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc $(RESULTS)/views/constraints/
-	ls -l $(RESULTS)/views
+	$(call stage,views,$(addprefix $(RESULTS)/,$(VIEW_LAYOUT)) $(FLOW_DIR)/views.tcl $(FLOW_HELPERS) $(SDC_FILES),\
+	  '$(PNR_VERSION) $(VIEW_CORNERS) $(VIEW_MODES)',$(VIEW_FILES),\
+	  rm -rf $(RESULTS)/views; mkdir -p $(RESULTS)/views/constraints; \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,$(FLOW_DIR)/views.tcl,views_$(corner)); ) \
+	  $(foreach mode,$(VIEW_MODES),VIEW_SDC=constraints/$(DESIGN)_$(mode).sdc \
+	    $(call run_layout,$(FLOW_DIR)/views.tcl,views_$(mode)); ) \
+	  cp $(addprefix $(RESULTS)/,$(VIEW_LAYOUT)) $(RESULTS)/views/; \
+	  cp $(SDC_FILES) $(RESULTS)/views/constraints/)
 endef
 
 views: gds

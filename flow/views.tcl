@@ -3,7 +3,9 @@ source [file dirname [info script]]/platform.tcl
 # HAND-OFF VIEWS
 # One corner a session: with several loaded, a timing model takes the slow
 # clock-to-output at the fast corner too and hides hold misses at the chip.
+# A session given VIEW_SDC writes that mode's constraints instead.
 set corner [env_or VIEW_CORNER slow]
+set mode_sdc [env_or VIEW_SDC ""]
 set view_dir [env_or VIEW_DIR $results_dir/views]
 file mkdir $view_dir
 
@@ -30,19 +32,34 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db $results_dir/6_final.odb
 
+# The extracted wires come before the constraints, so that the reference
+# pins of the port budgets are chosen on them.
+read_spef $results_dir/6_final.spef
+set ::clock_tree_built 1
+
+# MODE CONSTRAINTS
+# Written as the timer read them, driving cells and the reference pin of
+# every port budget included.
+if {$mode_sdc ne ""} {
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $view_dir/[file tail $mode_sdc]
+  exit
+}
+
+# TIMING MODEL
 # The chip's own drivers meet the ports, so the model is written without the
 # block's assumed port driver, which would count in every input arc.
 rename set_driving_cell block_driving_cell
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
 read_sdc $sdc_file
 rename set_driving_cell {}
 rename block_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $results_dir/6_final.spef
 
 write_timing_model -library_name ${design_name}_$corner $view_dir/${design_name}_$corner.lib
+
+# ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
-  write_sdc $view_dir/$design_name.sdc
 }
