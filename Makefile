@@ -152,6 +152,8 @@ endef
 views: gds
 	$(make_views)
 
+include scripts/handoff.mk
+
 # A picture of the routed block, for the run records.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture: gds
