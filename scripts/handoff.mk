@@ -24,10 +24,11 @@ handoff: views b1-views b1
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_STAGING) $(HANDOFF_WORK); mkdir -p $(HANDOFF_STAGING)/base $(HANDOFF_STAGING)/b1
 	@failed=; \
 	python3 scripts/handoff.py collect base --results $(RESULTS) --report $(BASE_SIGNOFF_REPORT) \
-	  --config $(SIGNOFF_CONFIG) --into $(HANDOFF_STAGING)/base; \
+	  --config $(SIGNOFF_CONFIG) --into $(HANDOFF_STAGING)/base || failed="$$failed base-collect"; \
 	python3 scripts/handoff.py collect b1 --results $(B1_RESULTS) --report $(B1_SIGNOFF_REPORT) \
 	  --config $(B1_CONFIG) --into $(HANDOFF_STAGING)/b1 \
-	  --extra $(B1_RESULTS)/spare_map.txt --extra $(B1_RESULTS)/logs/check_xor.log --xor-log $(B1_RESULTS)/logs/check_xor.log; \
+	  --extra $(B1_RESULTS)/spare_map.txt --extra $(B1_RESULTS)/logs/check_xor.log \
+	  --xor-log $(B1_RESULTS)/logs/check_xor.log || failed="$$failed b1-collect"; \
 	python3 scripts/handoff.py masks $(HANDOFF_STAGING)/base/6_final.def $(HANDOFF_STAGING)/b1/6_final.def \
 	  --out $(HANDOFF_STAGING)/b1/mask_changes.txt || failed="$$failed b1-masks"; \
 	$(call read_views,base,$(SIGNOFF_CONFIG)) || failed="$$failed base-read-back"; cat $(HANDOFF_STAGING)/base/read_views.log; \

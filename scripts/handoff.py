@@ -171,7 +171,10 @@ def git(*words):
 
 def manifest(args):
     folder = Path(args.folder)
-    records = [json.loads(path.read_text()) for path in sorted(folder.glob(".*.json"))]
+    records = []
+    for path in sorted(folder.glob(".*.json")):
+        records.append(json.loads(path.read_text()))
+        path.unlink()
     failures = [f"{record['revision']}: {failure}" for record in records for failure in record["failures"]]
     failures += [f"{step} failed" for step in args.failed]
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
@@ -187,8 +190,9 @@ def manifest(args):
     for record in records:
         lines += ["", f"[{record['revision']}]", f"layout     {record['results']}",
                   f"sign-off   {record['report']}",
-                  f"verdict    {record.get('verdict', 'none taken')}",
-                  f"run date   {record.get('date', '-')} (report.json written)"]
+                  f"verdict    {record.get('verdict', 'none taken')}"]
+        if "date" in record:
+            lines.append(f"run date   {record['date']} (report.json written)")
     lines += ["", "size sha256 file"]
     for path in sorted(folder.rglob("*")):
         if path.is_file() and not path.name.startswith(".") and path.name != "manifest.txt":
