@@ -80,7 +80,7 @@ def read_lef(path):
                 pin["direction"] = words[1].lower()
             elif head == "USE" and len(words) == 3:
                 pin["use"] = words[1].lower()
-            elif head in ("SHAPE",) or head.startswith("ANTENNA"):
+            elif head == "SHAPE" or head.startswith("ANTENNA"):
                 pass
             elif words == ["PORT"]:
                 section = "port"
