@@ -310,10 +310,11 @@ The timing models leave out the block's assumed port driver, so the chip's
 own drivers count once. Their clock-to-output arcs carry no derate, so the
 chip must set its cell and net derates (5% late and early here) on the
 block's instance as on its own cells. With them, the read-back finds every
-budgeted arc of the models within 25 ps (2% of the core period) of the
-routed block, and the worst port of each group within 8 ps. The timer leaves
-path exceptions with ``-through`` or ``-to`` out of a model, so a model can
-be tighter than the block.
+budgeted arc of the models within 17.6 ps of the routed block in both
+revisions (at the hold of ``llr_data[122]`` at TT), against a tolerance of
+25 ps (2% of the core period), and the worst port of each group within 8 ps.
+The timer leaves path exceptions with ``-through`` or ``-to`` out of a model,
+so a model can be tighter than the block.
 
 B1 stepping
 -----------
