@@ -263,7 +263,8 @@ Floorplan
 ---------
 
 The block is a tall rectangle, 1.5 times as high as wide, sized for 48%
-utilization of standard cells and macros. The SRAMs stand in two columns,
+utilization of standard cells and macros when the RTL was frozen, and fixed
+since at a 211.68 x 313.20 um die. The SRAMs stand in two columns,
 none of them turned, with their pins toward the datapath channel between the
 columns: the full decoder in the south half, the pre-decoder in the north,
 and the tables between them. LLRs enter on the west edge, descriptors and
@@ -274,6 +275,71 @@ grid are derived in :doc:`floorplan`.
 The clock enters at the middle of the south edge and is taken to the centre
 of the block before it branches. The SRAM clock pins hang on the register
 tree, not on a tree of their own.
+
+Size
+----
+
+The requirements estimate about 50,000 standard cells. Synthesis of the
+frozen RTL with the metric stop's entry (``make synth``, ``DEC_PES`` = 8,
+registers kept) gives 95,512 cells, before scan, spares, clock tree and
+hold buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - full decoder and traceback
+     - 56,499
+     - 15,842
+   * - pre-decoder
+     - 21,014
+     - 6,003
+   * - scheduler
+     - 5,615
+     - 830
+   * - descriptor queue
+     - 3,380
+     - 535
+   * - top-level glue
+     - 3,184
+     - 224
+   * - ingest
+     - 1,809
+     - 282
+   * - registers
+     - 1,553
+     - 257
+   * - candidate buffer
+     - 1,110
+     - 2,971
+   * - output unit
+     - 1,017
+     - 164
+   * - register port
+     - 197
+     - 36
+   * - tables
+     - 79
+     - 1,871
+   * - reset synchronizers
+     - 55
+     - 8
+   * - total
+     - 95,512
+     - 29,024
+
+The two decoders hold 81% of the cells. The full decoder keeps eight paths
+of 16-bit metrics, ranks 16 children to 8 survivors at every information
+bit, and moves LLRs between eight paths through a crossbar, and the
+pre-decoder does the same for two paths with 16 PEs each. These widths and
+path counts follow from the decoding rules and the cycle limits above, not
+from the PE count: ``DEC_PES`` = 4 saves 13% of the cells and misses the
+full decoder's 1,900-cycle limit (``runs/synthesis_dec_pes.rst``). The
+estimate of 50,000 therefore does not hold for this function at these
+limits. Nothing was cut to approach it, and nothing was added to fill it.
 
 Memories
 --------

@@ -15,14 +15,12 @@ there, so the frozen files stay as they are and ``make`` still rebuilds the
 base's database from them. The patch touches the pre-decoder, the registers
 and one line of the bench package (``B1`` set to 1).
 
-- Metric stop. The compare of ``better_metric_q`` (path 0's metric
-  saturated at 1023) with ``stop_threshold`` is registered every core cycle
-  in ``metric_over_q``, on the ungated clock, and joins the stop decision at
-  a parity step. A 10-bit ripple compare built from spares does not fit the
-  cycle ahead of the stop decision (R10 in :doc:`design_review`). The
-  register costs nothing in behaviour, because ``better_metric_q`` is loaded
-  only at a level-2 step and ``l2_now`` is never high two cycles in a row.
-  A new threshold takes effect a cycle later.
+- Metric stop. ``metric_above = better_metric_q > stop_threshold`` drives
+  the D pin of ``u_predecoder.u_metric_over``, the flop that the base holds
+  for it, in place of the tie cell ``u_predecoder.u_metric_tie``. The base
+  already joins that flop's output into the stop rule at a parity step of
+  the running candidate, so the patch changes one connection and adds the
+  compare. The tie cell stays, with no load.
 - Deadline flag. ``deadline_flag`` in the registers is set by
   ``ev_deadline_drop``, which the base already brings to the registers, and
   reads as STATUS bit 2.
@@ -30,6 +28,75 @@ and one line of the bench package (``B1`` set to 1).
 ``designs/rathlin_pdec_b1.json`` names the patched copy for the RTL and the
 testbench. The base bench runs every B1 run as well, and there it checks that
 STOP_THRESHOLD changes nothing.
+
+Entry in the base
+-----------------
+
+A 10-bit compare built from the spare gates costs 28 cells at best, so the
+base holds everything else the metric stop needs (R13 to R17 in
+:doc:`design_review`):
+
+- ``u_metric_over`` is a kit flop behind the ``kit_register`` wrapper, on
+  the pre-decoder's gated clock beside the stop logic, and in a core scan
+  chain like every flop. Its D pin sits on a tie cell, so in the base it
+  holds 0 after the first clock edge, and its output joins the stop rule
+  through base cells inside the rule's qualification
+  (``l2_now && l2_parity``).
+- ``better_metric_q`` and ``stop_threshold`` are held in kit flops behind
+  the same wrapper, so synthesis cannot choose their polarity. Each QN pin
+  shows the polarity that the compare's carry stage for that bit takes, as
+  listed below, and the chain ends in the true value of ``metric_above``,
+  which is what the flop's D pin needs. No operand inverter is needed.
+- ``better_metric_q`` is cleared in the first cycle of every candidate and
+  during a core reset, while the pre-decoder's clock runs. The flop samples
+  the compare at every edge of that clock, so it holds 0 many cycles before
+  the candidate's first parity step, and a value left from the previous
+  candidate never reaches the stop rule.
+- ``better_metric_q`` saturates at 1023, so the threshold's reset value
+  1023 turns the metric stop off.
+
+The compare is ``c(i) = MAJ(b(i), ~t(i), c(i-1))``, with ``b`` the metric,
+``t`` the threshold and ``c(0) = b(0) & ~t(0)``. A stage that takes the
+true carry computes ``p = NAND2(~b, t)`` and ``g = NOR2(~b, t)`` and gives
+``~c = AOI21(p, c, g)``. A stage that takes the inverted carry computes
+``~g = NAND2(b, ~t)`` and ``~p = NOR2(b, ~t)`` and gives
+``c = AOI21(~g, ~c, ~p)``. Bit 0 gives ``~c(0) = NAND2(b(0), ~t(0))``, so the
+odd stages take the inverted carry and bit 9 gives the true ``c(9)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 18 24
+
+   * - Bit
+     - ``better_metric_q`` QN
+     - ``stop_threshold`` QN
+     - Carry in, out
+     - Cells
+   * - 0
+     - ``b(0)``
+     - ``~t(0)``
+     - none, ``~c(0)``
+     - NAND2
+   * - 1, 3, 5, 7
+     - ``b(i)``
+     - ``~t(i)``
+     - ``~c``, ``c``
+     - NAND2, NOR2, AOI21
+   * - 2, 4, 6, 8
+     - ``~b(i)``
+     - ``t(i)``
+     - ``c``, ``~c``
+     - NAND2, NOR2, AOI21
+   * - 9
+     - ``b(9)``
+     - ``~t(9)``
+     - ``~c(8)``, ``c(9)``
+     - NAND2, NOR2, AOI21
+
+That is 1 + 9 x 3 = 28 cells, with no inverter, no flop and no join gate.
+The wrapper's ``INVERT`` masks (``10'b01_0101_0100`` on the metric and
+``10'b10_1010_1011`` on the threshold) set these polarities, and the layout
+change checks them on the netlist before it connects anything.
 
 Layout change
 -------------
@@ -40,16 +107,12 @@ by simulating their Liberty functions on random words against the rule they
 must compute, because the names that synthesis gives nets change from one
 run to the next.
 
-- Both polarities of each operand bit are taken where the base has them
-  (each register's QN and the inverter on it), so that a compare bit costs a
-  NAND2, a NOR2 and an AOI21, and the carry changes polarity from bit to
-  bit.
-- Spares are taken nearest to the logic that they join, module by module,
-  so the compare runs through the modules around the pre-decoder's stop
-  logic and the flag stays by the registers.
-- The flag and ``metric_over_q`` are spare flops. They sit on ungated
-  ``clk_core`` leaves and in the core scan chains already, so the clock
-  tree and the chains are untouched.
+- The compare takes its operands from the flops' QN pins and its cells from
+  the spare modules nearest each bit's two flops, and its last AOI21 drives
+  ``u_metric_over``'s D pin, which leaves the tie cell.
+- The flag is a spare flop. It sits on an ungated ``clk_core`` leaf and in
+  a core scan chain already, so the clock tree and the chains are
+  untouched.
 - The stage checks each change against its rule on 2,048 random cases
   before routing, and checks afterwards that no instance was added,
   removed, moved or resized.
@@ -75,13 +138,8 @@ Cost
      - Cells
      - Made of
    * - metric stop
-     - 35
-     - 28 for the compare (a NAND2 for bit 0, then a NAND2, a NOR2 and an
-       AOI21 for each bit), two inverters where a metric bit has no net of
-       the polarity its stage needs, the ``metric_over_q`` flop, and four
-       cells for the join: an inverter on the flop, a NOR2 for
-       ``l2_now & l2_parity``, an inverter on the base's stop term and an
-       AOI21 that takes every load of that term
+     - 28
+     - the compare alone, as counted above
    * - deadline flag
      - 9
      - the flag flop, two AOI21, a NOR2, two NAND2 and three inverters, two
@@ -89,9 +147,6 @@ Cost
        because one more long wire on that register's output broke the slew
        limit at the slow corner
 
-The metric stop misses the limit of under 30 gates. Synthesis spreads the
-base's stop rule over two gates (an AO331 and an AO32), so no single input
-takes the new term as an AND, and the script rebuilds the term at its
-output. The script tries an input of the stop gate, and the gates that feed
-only it, before it falls back to that, and checks every choice by simulation
-against the B1 rule.
+The earlier forms of the metric stop took 32 and then 35 cells, because the
+flop, its join into the stop rule and two operand inverters had to come
+from spares as well. ``runs/b1_third.rst`` compares the three.
