@@ -98,15 +98,14 @@ of results.
      - a 10-bit comparator built from spares takes about 600 ps at the slow
        corner, against the 250 ps reserved on the stop decision
      - serious
-     - the metal-only change registers the comparison in a spare flop and
-       ORs it into the stop decision a cycle later; the base keeps 150 ps
-       of slack there
-     - ``make b1`` on the routed base of ``0d37641``: the registered
-       compare, with the router's setup +37.3 ps at the slow corner after
-       the change (``runs/b1_second.rst``); the base keeps +377 ps on the
-       stop decision's loads in the fourth whole run. The RTL change is
-       ``eco/b1.patch``, applied to a copy by ``make b1-src``
-       (:doc:`stepping`)
+     - the comparison is registered and joins the stop decision a cycle
+       later, now in the reserved flop of R13; the base keeps 150 ps of
+       slack there
+     - ``make b1`` on the routed base of ``5f5ac9b``: the compare has
+       +473.2 ps of setup at the slow corner into the reserved flop, and
+       the base keeps +225.8 ps into the stop decision's register from any
+       start (``runs/b1_third.rst``). The RTL change is ``eco/b1.patch``,
+       applied to a copy by ``make b1-src`` (:doc:`stepping`)
    * - R11
      - a turned macro has vertical M4 supply pins, parallel to M5, so no
        stripe reaches them
@@ -123,6 +122,65 @@ of results.
        (density cap of about 60%)
      - the first placement's congestion figures and picture
        (``runs/placement_trial.rst``)
+   * - R13
+     - a registered 10-bit compare from spares cannot stay under 30 gates:
+       the compare takes 28, and the spare flop, a join into the stop rule
+       and operand inverters add to it (35 on the routed base)
+     - serious
+     - the base holds the entry: a reserved flop joined into the stop
+       rule, and the operands' polarities fixed at their flops' pins
+       (:doc:`stepping`)
+     - ``make b1`` on the routed base of ``5f5ac9b``: the metric stop
+       takes 28 spare cells (``runs/b1_third.rst``), and the pending row
+       for it was removed
+   * - R14
+     - an entry after the stop rule's qualification sees the last
+       candidate's metric from the next candidate's first cycle, so after
+       one metric stop every candidate is stopped until firmware raises
+       the threshold
+     - serious
+     - the entry joins inside the qualification (``l2_now && l2_parity``),
+       and ``better_metric_q`` is cleared at each candidate's start and in
+       a core reset, while the pre-decoder's clock runs
+     - bench run ``test=metric_stop+metric_pairs+metric_clear+metric_off``
+       in both steppings: after a metric stop at T = 300, three candidates
+       back to back, after an idle gap, after a threshold written while
+       idle and first after each of two core resets decode as the model
+       says. ``metric_clear`` failed on B1 copies without the start clear
+       and the qualification, and without both clears
+   * - R15
+     - with the operand polarities fixed, a combinational join or a QN-only
+       spare flop leaves the chain's output in the wrong polarity for one
+       of them, which costs an inverter (30 cells)
+     - serious
+     - one form only: the reserved flop stores the true compare, and the
+       polarities make the chain end in it
+     - the bit-by-bit count in :doc:`stepping` (28) against the layout
+       change's count (28); the change checks every flop's polarity on the
+       netlist before it connects anything
+   * - R16
+     - a spare flop on an ungated leaf that feeds the stop register behind
+       the pre-decoder's clock gate has about 35 to 40 ps of data path at
+       FF against about 60 ps of skew, uncertainty and hold time, and B1
+       can add no buffer
+     - moderate
+     - the reserved flop is on the pre-decoder's gated clock beside the
+       stop logic and in a core chain; its path to the stop register is
+       timed and repaired in the base
+     - ``make b1`` on the routed base of ``5f5ac9b``: the compare into the
+       reserved flop has +473.2 ps setup at SS and +82.3 ps hold at FF, and
+       the base keeps +574.0 ps on the stop decision and +683.4 ps on the
+       loads of ``better_metric_q`` (``runs/b1_third.rst``); hold in the
+       whole B1 run (``runs/signoff_sixth.rst``)
+   * - R17
+     - ``better_metric_q`` saturates at 1023, so with T = 1023 a metric of
+       1,500 never stops a candidate
+     - moderate
+     - 1023 turns the metric stop off, as the reset value intends; the
+       specification and the register table say so (:doc:`interface`)
+     - bench test ``metric_off`` in both steppings: metrics of 5,793, 2,619
+       and 1,326 decode at T = 1023 and are stopped at T = 1022 in B1. It
+       failed on a B1 copy with a ``>=`` compare
 
 Second review
 -------------
