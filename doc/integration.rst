@@ -6,11 +6,11 @@ Rathlin-PDEC is delivered as one hard block, ``rathlin_pdec``, 211.68 x
 are for the chip team that places it next to the de-rate-matcher (west), the
 descriptor source and the register bus (north) and the DCI parser (east).
 
-Figures name their source. "Fourth run" is the fourth whole sign-off run on
-the layout of ``0d37641`` (``runs/signoff_fourth.rst``), "B1 run" the second
-whole B1 run (``runs/b1_second.rst``), and "read-back" is what ``make
-handoff`` prints (``read_views.log`` of each revision) on a build of the
-same sources, which no layout input has changed since ``0d37641``.
+Figures name their source. "Sixth run" is the sixth whole sign-off run of
+the base, on the layout of ``5f5ac9b``, and "B1 run" the whole run of B1
+built from it (``runs/signoff_sixth.rst``). "Read-back" is what the
+hand-off's read-back (``scripts/read_views.py``) prints on the views of that
+layout.
 
 Pins
 ----
@@ -84,21 +84,21 @@ include it.
      - FF (ps)
    * - ``clk_core``
      - 1.25 ns
-     - 15,155
-     - 276.8 (268.6 to 286.7)
-     - 212.3
-     - 176.9 (168.8 to 185.4)
+     - 15,156
+     - 269.8 (259.9 to 279.2)
+     - 207.1
+     - 173.2 (166.4 to 180.5)
    * - ``clk_reg``
      - 5 ns
      - 88
-     - 77.9 (77.1 to 78.4)
-     - 58.4
-     - 47.4 (46.7 to 48.0)
+     - 80.5 (79.3 to 80.9)
+     - 60.1
+     - 48.7 (47.4 to 49.2)
 
 The SRAM clock pins hang on the ``clk_core`` tree but are not counted in the
-mean. The plan's skew target of 40 ps is met with 28.6 ps, and the insertion
-limit of 300 ps with 262 to 291 ps at SS (``make own-checks`` on the fourth
-run's layout, which counts the SRAM pins and takes off derates).
+mean. The plan's skew target of 40 ps is met with 31.1 ps, and the insertion
+limit of 300 ps with 255.6 to 286.7 ps at SS (``make own-checks`` on the
+layout of ``5f5ac9b``, which counts the SRAM pins and takes off derates).
 
 Port budgets
 ------------
@@ -128,61 +128,61 @@ input and 4 fF on every output.
      - in
      - 810
      - 400
-     - 298
-     - +102.2
-     - +22.7
+     - 323
+     - +77.1
+     - +29.9
    * - ``llr_ready``
      - out
      - 810
      - 400
      - 235
-     - +165.5
-     - +59.4
+     - +164.9
+     - +68.8
    * - ``desc_*``
      - in
      - 560
      - 650
-     - 550
-     - +100.0
-     - +24.9
+     - 571
+     - +78.6
+     - +30.6
    * - ``desc_ready``
      - out
      - 560
      - 650
-     - 371
-     - +279.5
-     - +120.1
+     - 352
+     - +298.4
+     - +126.7
    * - ``reg_*``
      - in
      - 2,500
      - 2,350
-     - 436
-     - +1,914.0
-     - +21.0
+     - 502
+     - +1,848.1
+     - +20.5
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 2,500
      - 2,350
-     - 368
-     - +1,982.4
-     - +100.3
+     - 363
+     - +1,986.7
+     - +79.5
    * - ``res_ready``
      - in
      - 500
      - 710
-     - 426
-     - +283.6
-     - +28.1
+     - 457
+     - +252.9
+     - +30.6
    * - ``res_valid``, ``res_data``
      - out
      - 500
      - 710
-     - 392
-     - +317.8
-     - +54.2
+     - 377
+     - +332.8
+     - +53.0
 
 Slack and use are the routed block's (read-back, flat timing at one corner a
-session), and B1's differ from them by less than 1 ps. The minimum budget is
+session), and B1's differ from them by 1.6 ps at most. The minimum budget is
 0 ps on every port. The de-rate-matcher needs its 810 ps because it sums
 repetitions after its own SRAM read, and the DCI parser sits next to the
 east edge.
@@ -310,9 +310,10 @@ The timing models leave out the block's assumed port driver, so the chip's
 own drivers count once. Their clock-to-output arcs carry no derate, so the
 chip must set its cell and net derates (5% late and early here) on the
 block's instance as on its own cells. With them, the read-back finds every
-budgeted arc of the models within 17.6 ps of the routed block in both
-revisions (at the hold of ``llr_data[122]`` at TT), against a tolerance of
-25 ps (2% of the core period), and the worst port of each group within 8 ps.
+budgeted arc of the models within 18.5 ps of the routed block in both
+revisions (at the hold of ``llr_data[106]`` at TT), against a tolerance of
+25 ps (2% of the core period), and the worst port of each group within
+13.1 ps.
 The timer leaves path exceptions with ``-through`` or ``-to`` out of a model,
 so a model can be tighter than the block.
 
@@ -331,7 +332,7 @@ while the pre-decoder is idle.
    * - Masks
      - Change
    * - M1 to M7
-     - wires and via enclosures of the 89 rerouted nets (``make b1``'s log)
+     - wires and via enclosures of the 79 rerouted nets (``make b1``'s log)
    * - V1 to V6
      - vias of those nets
    * - V0 and below, V7, V8, M8, M9
@@ -343,8 +344,9 @@ with the base's by XOR on every layer through V0: 18 layers, no difference
 (``build/rathlin_pdec_b1/logs/check_xor.log``, copied into the hand-off).
 
 The spare map (``spare_map.txt``) lists each of the 334 spare modules' 11
-cells with its place and, once taken, the net it drives. B1 took 44 of the
-3,674 cells, in 14 modules. A later metal change looks up the free cells
+cells (the ten spares and the module's tie cell) with its place and, once
+taken, the net it drives. B1 took 37 of the 3,674 cells, in 13 modules
+(``make b1`` on the layout of ``5f5ac9b``). A later metal change looks up the free cells
 nearest the logic it joins, and the next map shows what is left.
 
 Estimates and what was not checked

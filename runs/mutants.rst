@@ -169,7 +169,8 @@ that costs the pre-decoder or the full decoder cycles will fail there, even
 well inside the 1,300 and 1,900-cycle limits, and must be argued against the
 cycle budget again.
 
-The mutant check of this bench, run on the base alone, gave:
+The mutant check of the sixth whole run (``runs/signoff_sixth.rst``), with
+this bench on the RTL of ``5f5ac9b``, drew the same mutants and gave:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,7 @@ The mutant check of this bench, run on the base alone, gave:
 
    * - Draw
      - Fourth run
-     - Now
+     - Sixth run
    * - all modules
      - 26 of 30
      - 29 of 30

@@ -1,19 +1,19 @@
 name,figure,value
 rathlin_pdec,bench_decode_cycles,1636
 rathlin_pdec,bench_predecode_cycles,957
-rathlin_pdec,cell_area_um2,16203.7
+rathlin_pdec,cell_area_um2,16100.5
 rathlin_pdec,core_area_um2,64049.4
 rathlin_pdec,die_area_um2,66298.2
 rathlin_pdec,excepted_endpoints,4160
 rathlin_pdec,exceptions,9
-rathlin_pdec,hold_slack_ns,0.017794
+rathlin_pdec,hold_slack_ns,0.017708
 rathlin_pdec,max_delays_ns,1.25
 rathlin_pdec,period_ns,1.25
-rathlin_pdec,power_mw,56.0355
-rathlin_pdec,setup_slack_ns,0.046542
-rathlin_pdec,synth_cells,95483
-rathlin_pdec,timed_endpoints,80421
-rathlin_pdec,wire_length_um,1.24434e+06
+rathlin_pdec,power_mw,56.4672
+rathlin_pdec,setup_slack_ns,0.020687
+rathlin_pdec,synth_cells,95333
+rathlin_pdec,timed_endpoints,80424
+rathlin_pdec,wire_length_um,1.24169e+06
 rathlin_pdec_b1,bench_decode_cycles,1636
 rathlin_pdec_b1,bench_predecode_cycles,957
 rathlin_pdec_b1,cell_area_um2,16203.7
