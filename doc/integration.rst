@@ -257,8 +257,9 @@ them, M8 straps of 1.6 um at 5.4 um join the M6 stripes of the core grid.
 The chip must join every M9 strap.
 
 The block takes 3% of the supply as static drop on each rail, its own limit.
-The fourth run measured 1.28% on VDD and 1.45% (10.1 mV) on VSS at the
-workload's 56.0 mW at the typical corner, fed at every M9 strap at once.
+The sixth run measured 1.28% (8.9 mV) on VDD and 1.44% (10.1 mV) on VSS
+at the workload's 56.5 mW at the typical corner, fed at every M9 strap at
+once.
 Drops add across levels, so the chip's grid must hold its own drop down to
 the straps within the chip's total less the block's 3%. At the 5% that
 sign-off allows a whole design by default, that leaves 2%.
