@@ -365,5 +365,5 @@ Estimates and what was not checked
   ``scan_in[15]`` and ``scan_out[15]``.
 - No DRC or LVS was run on the block placed in a chip, and no antenna rule
   applies, since ASAP7 has none.
-- B1 has no SIGNOFF PASS yet: the B1 run failed only on two stale pending
-  rows, removed since, and no whole B1 run has been made after that.
+- Release 1.0 has not been made: no ``make signoff`` from a clean checkout
+  and no ``signoff run --release`` has been run on either revision.

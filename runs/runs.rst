@@ -126,3 +126,39 @@ and placement parasitics. The record column names the run's record.
      - 0 judged
      -
      - ``b1_second.rst``
+   * - layout of commit 377c665 (metric stop entry, frozen outline)
+     - GDS
+     - +39.7 (router)
+     - 0
+     - +18.6 (router, FF)
+     - 0
+     - 0
+     -
+     - ``b1_third.rst``
+   * - fifth whole run, layout of 377c665
+     - sign-off, stopped
+     - +39.7 (router)
+     - 0
+     - +18.6 (router, FF)
+     - 0
+     - 0 judged
+     -
+     - ``signoff_sixth.rst``
+   * - layout of commit 5f5ac9b (is_g select padded)
+     - GDS
+     - +20.7 (sign-off)
+     - 0
+     - +17.7 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 16,100
+     - ``signoff_sixth.rst``
+   * - B1 from the layout of 5f5ac9b (make b1)
+     - GDS
+     - +20.7 (sign-off)
+     - 0
+     - +17.7 (sign-off, FF)
+     - 0
+     - 0 judged
+     -
+     - ``b1_third.rst``, ``signoff_sixth.rst``

@@ -16,16 +16,16 @@ rathlin_pdec,timed_endpoints,80424
 rathlin_pdec,wire_length_um,1.24169e+06
 rathlin_pdec_b1,bench_decode_cycles,1636
 rathlin_pdec_b1,bench_predecode_cycles,957
-rathlin_pdec_b1,cell_area_um2,16203.7
+rathlin_pdec_b1,cell_area_um2,16100.5
 rathlin_pdec_b1,core_area_um2,64049.4
 rathlin_pdec_b1,die_area_um2,66298.2
 rathlin_pdec_b1,excepted_endpoints,4166
 rathlin_pdec_b1,exceptions,9
-rathlin_pdec_b1,hold_slack_ns,0.017555
+rathlin_pdec_b1,hold_slack_ns,0.017708
 rathlin_pdec_b1,max_delays_ns,1.25
 rathlin_pdec_b1,period_ns,1.25
-rathlin_pdec_b1,power_mw,56.0361
-rathlin_pdec_b1,setup_slack_ns,0.046246
-rathlin_pdec_b1,synth_cells,95754
-rathlin_pdec_b1,timed_endpoints,80425
-rathlin_pdec_b1,wire_length_um,1.24527e+06
+rathlin_pdec_b1,power_mw,56.4678
+rathlin_pdec_b1,setup_slack_ns,0.020714
+rathlin_pdec_b1,synth_cells,94793
+rathlin_pdec_b1,timed_endpoints,80428
+rathlin_pdec_b1,wire_length_um,1.24302e+06

@@ -96,3 +96,30 @@ The worst hold is a spare module's flop-to-flop scan hop at FF. The stop
 decision keeps +225.8 ps at SS from any start, and +574.0 ps from the
 reserved flop (``make b1``'s check on this layout). Paths that touch the
 SRAMs are estimates, since their timing views are typical only.
+
+B1 run
+------
+
+``make b1`` built B1 from the same layout (``runs/b1_third.rst``), and
+``signoff run signoff/rathlin_pdec_b1.toml --record -j 14`` ran alone on it
+(its bench, with ``B1`` set, is the base's with ``eco/b1.patch`` applied). It
+ended every check in 79 minutes, replaced B1's rows to ``runs/signoff.csv``, and
+its verdict was::
+
+  SIGNOFF PASS rathlin_pdec_b1: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record
+
+- ``frozen``: 0 changes to the ports, clock tree, placement, layers through
+  V0, pins, pin order and outline against the base's routed DEF.
+- ``equiv`` and ``rtl``: the B1 netlist is equal to B1's synthesized netlist
+  and that to the B1 RTL, the check that failed on the layout of
+  ``377c665``.
+- bench 12 of 12 runs with B1's expected outcomes, lines 99.2%, branches
+  97.2%, mutants 29 of 30 and 19 of 20.
+- Setup +20.7 ps at SS in func (the same pre-decoder compare as the base),
+  +154.4 ps in shift, hold +17.7 ps at FF (the same spare scan hop), IR
+  1.28% and 1.44%, 56.5 mW, DRC pass with 62,928 markers in the stock
+  blocks' 12 rules, router and LVS clean, die 66,298 um2.
+
+Nothing failed in either run. Both rest on the SRAMs' typical-only views
+wherever a path or a supply touches them.
