@@ -299,6 +299,9 @@ and each sign-off run's report, verdict and date. It takes a sign-off report
 only from a whole run whose recorded DEF and GDS hashes equal those of the
 delivered files. If anything is missing, the folder stays
 ``build/handoff.incomplete`` and its manifest says what is missing.
+On the layout of ``5f5ac9b``, after the sixth run and the B1 run, ``make
+handoff`` completed with both read-backs passing and both verdicts SIGNOFF
+PASS in the manifest.
 
 The read-back (``scripts/read_views.py``) compares the LEF with the routed
 DEF (pins, directions, layers, edges, size, obstructions and supply wires),

@@ -103,7 +103,7 @@ B1 run
 ``make b1`` built B1 from the same layout (``runs/b1_third.rst``), and
 ``signoff run signoff/rathlin_pdec_b1.toml --record -j 14`` ran alone on it
 (its bench, with ``B1`` set, is the base's with ``eco/b1.patch`` applied). It
-ended every check in 79 minutes, replaced B1's rows to ``runs/signoff.csv``, and
+ended every check in 79 minutes, replaced B1's rows in ``runs/signoff.csv``, and
 its verdict was::
 
   SIGNOFF PASS rathlin_pdec_b1: 29 passed; not applicable: antenna,
