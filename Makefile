@@ -200,10 +200,12 @@ function-checks:
 
 # The whole sign-off of the routed block and the project's own checks on it,
 # then the B1 stepping (whose build ends with the XOR) and its whole sign-off.
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs.
+SIGNOFF_FLAGS ?=
 signoff: route b1
-	$(run_signoff); status=$$?; \
+	$(run_signoff) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final; own=$$?; \
-	signoff run $(B1_CONFIG); b1=$$?; \
+	signoff run $(B1_CONFIG) $(SIGNOFF_FLAGS); b1=$$?; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$b1 -eq 0 ]
 
 # CI
