@@ -578,6 +578,67 @@ def make_frozen_chunk(tables, limit):
     return cases
 
 
+# Candidates built rather than drawn, in which the full decoder holds the transmitted path in
+# slot 2 at the rate-0 node of leaves 112 to 127 and gives it eight negative LLRs there. The four
+# channel LLRs of column i (y_i, y_i+32, y_i+64 and y_i+96) share one sign against the codeword,
+# so the transmitted path decides u_0 to u_95 without a penalty and the node of leaves 96 to 127
+# sees the sums in SLOT_BETA. SLOT_WEAK of each sum goes to y_i+32 and y_i+96. It is small on the
+# eight columns of u_75's row, so the path with u_75 flipped costs only 24 and becomes the
+# pre-decoder's second path. At u_99 it pushes out the path with u_99 flipped, which the full
+# decoder keeps and which ends u_111 at 60, and at 63 with u_104 and u_105 flipped, against 65
+# for the transmitted path. Leaves 112 to 127 then add 415 to the transmitted path, all of it
+# from LLRs 8 to 15 of the node.
+SLOT_BETA = [75, 64, 64, 64, 25, 60, 60, 60, 80, -64, -64, -64, -60, 60, 60, 60,
+             -65, 20, 20, 20, 60, 60, 60, 60, 70, -23, -40, -40, -60, 60, 60, 60]
+SLOT_WEAK = [3, 3, 3, 3, 12, 30, 30, 30, 3, 3, 3, 3, 30, 30, 30, 30,
+             32, 10, 10, 10, 30, 30, 30, 30, 35, 11, 20, 20, 30, 30, 30, 30]
+SLOT_LAST = range(112, 128)
+SLOT_PENALTY = [
+    (40, 144, 40011, 0x2B1D),
+    (40, 144, 40012, 0x6C01),
+]
+
+
+def slot_llr(code_bits):
+    llr = np.zeros(128, dtype=np.int32)
+    for column, (total, weak) in enumerate(zip(SLOT_BETA, SLOT_WEAK)):
+        sign = 1 if total > 0 else -1
+        strong = abs(total) - weak
+        llr[column] = sign * ((strong + 1) // 2)
+        llr[column + 64] = sign * (strong // 2)
+        llr[column + 32] = sign * ((weak + 1) // 2)
+        llr[column + 96] = sign * (weak // 2)
+    return np.where(code_bits == 1, -llr, llr).astype(np.int32)
+
+
+def make_slot_penalty(tables):
+    rows = (tables.next_row, len(tables.sizes))
+    crc_tab = tables.crc_table()
+    cases = []
+    for number, (k, e, seed, rnti) in enumerate(SLOT_PENALTY):
+        case = build_case(tables, k, e, 0.0, seed, rnti, extra=SLOT_LAST)
+        desc = case['desc']
+        info, crc_rows, preset, _ = model.candidate_tables(desc, tables.map_table, crc_tab)
+        case['llr'] = slot_llr(polar_encode(_u_vector(case, info)))
+        case['want'] = 'decoded'
+        result = model.decode_candidate(case['llr'], desc, tables.map_table, crc_tab)
+        assert outcome(case, result) == 'decoded', f'slot_penalty case {number}: {outcome(case, result)}'
+        assert result['dec_metric'] < model.RESULT_METRIC_MAX, \
+            f'slot_penalty case {number}: metric {result["dec_metric"]} is not shown exactly'
+
+        full = model.ListDecoder('decoder', model.DEC_PATHS, model.METRIC_MAX, False, info, crc_rows, preset, rnti)
+        full.run(case['llr'], stop_on_fail=False)
+        assert [p for p in range(model.DEC_PATHS) if full.syndrome[p] == 0] == [2], \
+            f'slot_penalty case {number}: the transmitted path is not the only one passing, in slot 2'
+        case['result'] = result
+        cases.append(case)
+
+    node = [max(-model.LLR_MAX, SLOT_BETA[i] + SLOT_BETA[i + 16]) for i in range(8, 16)]
+    assert 256 <= sum(-value for value in node if value < 0) < 512, 'slot_penalty node group is not 256 to 511'
+    assert (tables.next_row, len(tables.sizes)) == rows, 'slot_penalty cases need table rows of their own'
+    return cases
+
+
 # FILES
 
 def hex_line(value, digits):
@@ -690,6 +751,8 @@ def main():
                         help='write or check metric_clear.hex and metric_off.hex alone, on the same tables')
     parser.add_argument('--frozen-chunk', action='store_true',
                         help='write or check frozen_chunk.hex alone, on the tables of the other groups')
+    parser.add_argument('--slot-penalty', action='store_true',
+                        help='write or check slot_penalty.hex alone, on the tables of the other groups')
     args = parser.parse_args()
     cases_dir = Path(args.cases_dir)
 
@@ -705,6 +768,9 @@ def main():
     elif args.frozen_chunk:
         groups = {'frozen_chunk': make_frozen_chunk(tables, args.search)}
         files = {'frozen_chunk.hex': '\n'.join(group_lines(groups['frozen_chunk'])) + '\n'}
+    elif args.slot_penalty:
+        groups = {'slot_penalty': make_slot_penalty(tables)}
+        files = {'slot_penalty.hex': '\n'.join(group_lines(groups['slot_penalty'])) + '\n'}
 
     if args.check:
         failures = check_files(cases_dir, files)
