@@ -70,7 +70,7 @@
       "+test=basic",
       "+test=r1_rate_matching+decode_times",
       "+test=r2_crc_table",
-      "+test=noise+wide_metric+frozen_chunk",
+      "+test=noise+wide_metric+frozen_chunk+slot_penalty",
       "+test=deadline",
       "+test=backpressure+expiry_backpressure",
       "+test=r5_core_reset+r6_reset_ack",

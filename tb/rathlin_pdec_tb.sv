@@ -2842,6 +2842,33 @@ module rathlin_pdec_tb;
     end
   endtask
 
+  // RATE-0 PENALTY IN PATH SLOT 2
+  // In each candidate the transmitted path is the third of the full decoder's paths when it
+  // reaches the rate-0 node of leaves 112 to 127, and eight LLRs of that node add 415 to its
+  // metric. The result must carry the transmitted payload and the model's metric, so the
+  // penalty of slot 2 must be summed in full. Each candidate goes out alone.
+  task automatic test_slot_penalty();
+    int decoded;
+
+    load_group("slot_penalty");
+    foreach (cases[i])
+      if (cases[i].status != ST_DECODED || !cases[i].transmitted)
+        fail($sformatf("slot_penalty case %0d does not decode to the transmitted payload", i));
+    start_up();
+    load_tables();
+    foreach (cases[i]) begin
+      decoded = decoded_transmitted;
+      void'(send_case(i));
+      wait_results();
+      if (decoded_transmitted != decoded + 1)
+        fail($sformatf("slot_penalty case %0d: no DECODED result with the transmitted payload and metric %0d",
+                       i, cases[i].metric));
+      reg_expect(REG_PRE_METRIC, 32'(cases[i].pre_metric), 32'h3FF,
+                 $sformatf("PRE_METRIC after slot_penalty case %0d", i));
+    end
+    check_quiet_registers("after the slot_penalty cases");
+  endtask
+
   task automatic time_late_blocks(int count, string what);
     int limit;
     int waited;
@@ -3042,6 +3069,7 @@ module rathlin_pdec_tb;
         "tag_reuse_deep":   test_tag_reuse_deep();
         "frozen_chunk":     test_frozen_chunk();
         "decode_times":     test_decode_times();
+        "slot_penalty":     test_slot_penalty();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
