@@ -200,21 +200,91 @@ every iteration walks on past the last leaf of N = 128 and 256 codes and
 doubles their pre-decode time (538 cycles against 373 in the full decoder
 for an N = 128 candidate), which ``decode_times`` now catches.
 
-Still without a test
---------------------
+Penalty sum of slot 2
+---------------------
 
-Bit 8 of the full decoder's rate-0 penalty sum has no test yet. The mutant
-is not equivalent, since it clears bit 8 of the running sum at the second
-adder of path slot 2, and a group of eight LLRs whose negative part sums to
-256 to 511 there loses 256. That reaches a port only when the path in slot 2
-at that node is the one reported at the end, and with a metric below 767,
-because the result saturates at 511. We copied the change into the model and
-decoded more than 20,000 candidates, with Gaussian noise at 2 to 32 steps a
-unit and with bursts of sign errors and erasures on clean codewords. Slot 2
-met such a group about a hundred times, always on a wrong path that lost
-later, and no result changed. The nearest candidate uses the map with
-``u_112`` to ``u_127`` frozen: three erased columns with one sign error each
-give the transmitted path a penalty of 300 in the last rate-0 node, but it
-sits in slot 0 there, and no single or double sign error or erasure on top
-of the burst moves it to slot 2. A test needs a candidate built for that,
-and we have not found one.
+The last survivor clears bit 8 of the running sum at the second adder of
+path slot 2 in the full decoder's penalty pipe. A group of eight rate-0 LLRs
+whose partial sum reaches 256 to 511 there costs the path in slot 2 256 less
+than it should. It shows at a port only when that path is the one reported,
+with a metric below 767. More than 20,000 drawn candidates never put the
+reported path in slot 2 with such a group, so we built a case for it, and
+its test fails on the mutant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Mutant
+     - Run
+     - Symptom
+   * - ``decoder.sv``: bit 8 of ``total`` stuck at 0 at the second adder
+       of slot 2 in ``pen_sum``
+     - ``slot_penalty``
+     - DECODED metric 224, expected 480 (both cases)
+
+Noise alone rarely reaches it because of the pre-decoder. Once no frozen
+leaf is left before the last decision, a path's metric at each decision is
+the lowest cost of its completions, and the pre-decoder keeps the best two
+of the paths it holds. The reported path can be third in the full decoder
+and still be kept by the pre-decoder only if the pre-decoder dropped one of
+the two paths ahead of it at an earlier decision, where a frozen leaf still
+to come hid part of a path's cost. Otherwise the pre-decoder loses the
+transmitted path as well and stops the candidate.
+
+``slot_penalty`` holds two candidates (``gen_cases.py --slot-penalty``) on the
+K = 40, N = 128 map with ``u_112`` to ``u_127`` frozen, so the decode ends on a
+rate-0 node of 16 leaves after its last decision. The LLRs are built, not
+drawn:
+
+- The four channel LLRs ``y_i``, ``y_i+32``, ``y_i+64`` and ``y_i+96`` of each
+  column share one sign against the codeword. The transmitted path decides
+  ``u_0`` to ``u_95`` without a penalty, and the node of leaves 96 to 127 sees
+  sums chosen column by column.
+- On the eight columns of ``u_75``'s row the share of ``y_i+32`` and
+  ``y_i+96`` is small, so the path with ``u_75`` flipped costs 24 and is the
+  pre-decoder's second path. At ``u_99`` it ranks 49 against 60 for the path
+  with ``u_99`` flipped, which the pre-decoder drops and the full decoder
+  keeps.
+- That path ends ``u_111`` at 60, and at 63 with ``u_104`` and ``u_105``
+  flipped, against 65 for the transmitted path, which is thus in slot 2 at
+  the last node. LLRs 8 to 15 of the node add 415 to it (87, 104, 104 and
+  120), and the partial sum at the second adder is 411.
+- The transmitted path is the only one that passes the CRC, and the result
+  is DECODED with metric 480. The mutant gives 224.
+
+The generator checks in the model that the passing path is alone and in
+slot 2. The test sends each candidate alone and checks the payload, the
+metric and PRE_METRIC. It passes in both steppings and fails on a copy of the
+RTL with the mutant made by hand (base and B1 alike)::
+
+    ERROR  15006.88 ns [slot_penalty] wrong result tag 0 DECODED metric 224 payload 0x8845, descriptor 0 (slot_penalty case 0): metric 224, expected 480
+    ERROR  16281.88 ns [slot_penalty] wrong result tag 1 DECODED metric 224 payload 0x1330, descriptor 1 (slot_penalty case 1): metric 224, expected 480
+    BENCH FAIL (4 errors)
+
+The sign-off's mutant check on the base with this bench (commit ``cab1528``)
+drew the same mutant as number 26 and caught it in the run
+``test=noise+wide_metric+frozen_chunk+slot_penalty``, with the same two
+errors::
+
+    PASS  mutants      2 of 2 items passed, 1242 s
+            note: survivor 92 (control): rtl/predecoder.sv:222: '4'(s) < code_stages' stuck at 1, in the logic of u_predecoder.next_found
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Sixth run
+     - With ``slot_penalty``
+   * - all modules
+     - 29 of 30
+     - 30 of 30
+   * - control logic
+     - 19 of 20
+     - 19 of 20
+
+The control survivor is the ``next_found`` compare argued above. The check
+was not run on B1, whose bench passes with the new test. The cases give the
+large group to slot 2 only, at one node of one map, so a draw that moves
+the mutant to another slot is not covered by them.
