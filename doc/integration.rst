@@ -8,7 +8,9 @@ descriptor source and the register bus (north) and the DCI parser (east).
 
 Figures name their source. "Sixth run" is the sixth whole sign-off run of
 the base, on the layout of ``5f5ac9b``, and "B1 run" the whole run of B1
-built from it (``runs/signoff_sixth.rst``). "Read-back" is what the
+built from it (``runs/signoff_sixth.rst``). Release 1.0 (``50c393b``)
+rebuilt the same layout from a clean checkout, and its two release runs
+gave the same figures (``runs/release_1_0.rst``). "Read-back" is what the
 hand-off's read-back (``scripts/read_views.py``) prints on the views of that
 layout.
 
@@ -301,7 +303,8 @@ delivered files. If anything is missing, the folder stays
 ``build/handoff.incomplete`` and its manifest says what is missing.
 On the layout of ``5f5ac9b``, after the sixth run and the B1 run, ``make
 handoff`` completed with both read-backs passing and both verdicts SIGNOFF
-PASS in the manifest.
+PASS in the manifest. On a clean checkout of release 1.0 it completed again
+after the release runs, with the same views (``runs/release_1_0.rst``).
 
 The read-back (``scripts/read_views.py``) compares the LEF with the routed
 DEF (pins, directions, layers, edges, size, obstructions and supply wires),
@@ -368,5 +371,3 @@ Estimates and what was not checked
   ``scan_in[15]`` and ``scan_out[15]``.
 - No DRC or LVS was run on the block placed in a chip, and no antenna rule
   applies, since ASAP7 has none.
-- Release 1.0 has not been made: no ``make signoff`` from a clean checkout
-  and no ``signoff run --release`` has been run on either revision.

@@ -162,3 +162,12 @@ and placement parasitics. The record column names the run's record.
      - 0 judged
      -
      - ``b1_third.rst``, ``signoff_sixth.rst``
+   * - release 1.0 (commit 50c393b, clean checkout, ``make signoff`` with the release bars)
+     - sign-off of both revisions
+     - +20.7 (sign-off)
+     - 0
+     - +17.7 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 16,100
+     - ``release_1_0.rst``
