@@ -43,4 +43,5 @@ verdicts::
     verdict    SIGNOFF PASS rathlin_pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not done: release 1.0, which needs ``make signoff`` from a clean checkout
-and ``signoff run --release`` on both configurations.
+and ``signoff run --release`` on both configurations. It was made
+later (``release_1_0.rst``).

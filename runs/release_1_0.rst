@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``50c393b``. It signs off the base block and its
-metal-only B1 stepping, both from the layout that the sixth whole run
-signed off (``signoff_sixth.rst``).
+Release 1.0 is commit ``50c393b``, tagged ``release-1.0``. It signs off the
+base block and its metal-only B1 stepping, both from the layout that the
+sixth whole run signed off (``signoff_sixth.rst``).
 
 The run
 -------
@@ -125,6 +125,20 @@ Against the manifest of the first hand-off (``handoff_first.rst``), 30 of
 the 35 files have the same SHA-256, among them every LEF, Liberty, SDC,
 netlist, SPEF and DEF. The two GDS files differ in their dates, the two
 reports are the new runs', and B1's XOR log differs in its run times.
+
+After the release
+-----------------
+
+The ``slot_penalty`` test landed after the release (``mutants.rst``). On
+commit ``e31cf9b``, which carries it, we ran the base's whole sign-off with
+the release bars once more, on the same layout (76 min)::
+
+    SIGNOFF PASS rathlin_pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check caught 30 of 30 and 19 of 20, the one survivor being the
+equivalent ``next_found`` compare. Every other figure equals the release
+run's. B1's whole run was not repeated with the new test. Its bench passed
+with it (``mutants.rst``).
 
 What the release leaves open
 ----------------------------
