@@ -87,3 +87,8 @@ max = 1900
 [[goal]]
 figure = "die_area_um2"
 max = 66300
+
+# power at the workload, from release 1.1 on (release 1.0 drew 56.47 mW)
+[[goal]]
+figure = "power_mw"
+max = 46.0
