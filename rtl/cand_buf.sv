@@ -2,6 +2,7 @@
 module cand_buf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // INGEST WRITE
   input  logic         wr_req,
@@ -53,7 +54,10 @@ module cand_buf (
   assign ce1 = read_any | (wr_req & wr_sram);
 
   sram_256x128 u_sram_cand0 (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (ce0),
+    .test_enable  (scan_en),
     .ce    (ce0),
     .we    (~read_any),
     .addr  (addr),
@@ -62,7 +66,10 @@ module cand_buf (
   );
 
   sram_256x128 u_sram_cand1 (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (ce1),
+    .test_enable  (scan_en),
     .ce    (ce1),
     .we    (~read_any),
     .addr  (addr),

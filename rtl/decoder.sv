@@ -595,6 +595,21 @@ module decoder
   assign llr_we = llr_wr;
   assign llr_addr = llr_wr ? llr_wr_row : llr_rd_row;
 
+  // SRAM CLOCK ENABLES
+  // The macros' own enables settle too late in the cycle for a gate that sits
+  // ahead of the clock pin. These cover every cycle that can access a macro
+  // and are decoded from registers alone: a step that reads an SRAM stage or
+  // writes a row, and a cascade read or write of the partial sums.
+  logic llr_clock_enable;
+  logic psum_clock_enable;
+  logic walking;
+
+  assign walking = (state == S_RUN) && act_step && (hold == 3'd0);
+  assign llr_clock_enable = walking && (step_src == SRC_SRAM || step_phase == PH_W || step_phase == PH_WL);
+  assign psum_clock_enable = (walking && step_g && step_stage >= 4'd6)
+                          || ((state == S_RUN) && act_cascade
+                              && (cascade_phase == CP_R6 || cascade_phase == CP_R7 || cascade_phase == CP_W));
+
   assign cb_req = cand_rd;
   assign cb_slot = cand.slot;
   assign cb_row = cand_row;
@@ -1281,7 +1296,10 @@ module decoder
 
   // PATH LLR AND PSUM MEMORIES
   sram_64x256 u_sram_llr0 (
-    .clk   (dp_clk),
+    .clk          (dp_clk),
+    .rst_n        (rst_n),
+    .clock_enable (llr_clock_enable),
+    .test_enable  (scan_en),
     .ce    (llr_ce),
     .we    (llr_we),
     .addr  (llr_addr),
@@ -1290,7 +1308,10 @@ module decoder
   );
 
   sram_64x256 u_sram_llr1 (
-    .clk   (dp_clk),
+    .clk          (dp_clk),
+    .rst_n        (rst_n),
+    .clock_enable (llr_clock_enable),
+    .test_enable  (scan_en),
     .ce    (llr_ce),
     .we    (llr_we),
     .addr  (llr_addr),
@@ -1300,7 +1321,10 @@ module decoder
 
   if (DEC_PES > 4) begin : g_llr_upper
     sram_64x256 u_sram_llr2 (
-      .clk   (dp_clk),
+      .clk          (dp_clk),
+      .rst_n        (rst_n),
+      .clock_enable (llr_clock_enable),
+      .test_enable  (scan_en),
       .ce    (llr_ce),
       .we    (llr_we),
       .addr  (llr_addr),
@@ -1309,7 +1333,10 @@ module decoder
     );
 
     sram_64x256 u_sram_llr3 (
-      .clk   (dp_clk),
+      .clk          (dp_clk),
+      .rst_n        (rst_n),
+      .clock_enable (llr_clock_enable),
+      .test_enable  (scan_en),
       .ce    (llr_ce),
       .we    (llr_we),
       .addr  (llr_addr),
@@ -1319,7 +1346,10 @@ module decoder
   end
 
   sram_64x256 u_sram_psum (
-    .clk   (dp_clk),
+    .clk          (dp_clk),
+    .rst_n        (rst_n),
+    .clock_enable (psum_clock_enable),
+    .test_enable  (scan_en),
     .ce    (psum_ce),
     .we    (psum_we),
     .addr  (psum_addr),
@@ -1410,6 +1440,7 @@ module decoder
   traceback u_traceback (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start_valid  (tb_start),
     .start_ready  (tb_ready),
     .start_buf    (write_buf),

@@ -4,6 +4,7 @@ module desc_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // DESCRIPTOR PORT
   input  logic        desc_valid,
@@ -122,8 +123,9 @@ module desc_queue
   assign take_free = take_ack & ack_live;
 
   // FREE ENTRY
-  logic       accept;
-  logic [4:0] free_index;
+  logic        accept;
+  logic [4:0]  free_index;
+  logic [31:0] free_first;              // lowest free entry, one-hot
 
   assign accept = desc_valid & desc_ready;
 
@@ -132,6 +134,15 @@ module desc_queue
     for (int i = 31; i >= 0; i--)
       if (!used[i])
         free_index = 5'(i);
+  end
+
+  always_comb begin
+    logic below_used;
+    below_used = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      free_first[i] = below_used & ~used[i];
+      below_used    = below_used & used[i];
+    end
   end
 
   // EXPIRY SCAN
@@ -170,7 +181,10 @@ module desc_queue
   end
 
   sram_32x46 u_sram_desc (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (sram_ce),
+    .test_enable  (scan_en),
     .ce    (sram_ce),
     .we    (accept),
     .addr  (sram_addr),
@@ -205,16 +219,47 @@ module desc_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      tag[free_index] <= desc_data[7:0];
-      for (int i = 0; i < 32; i++) begin
-        for (int j = i + 1; j < 32; j++) begin
-          if (j == int'(free_index))
-            older[i][j] <= 1'b1;
-          else if (i == int'(free_index))
-            older[i][j] <= 1'b0;
-        end
+  // TAG AND AGE BANKS
+  // Tags and ages have no reset and load in reset cycles. This is harmless
+  // because only used entries are read. The tag gates take the one-hot free
+  // entry, which is a shorter path than a compare with free_index.
+  logic [31:0] tag_load;
+  logic [31:0] tag_clk;
+  logic        age_clk;
+
+  for (genvar i = 0; i < 32; i++) begin : g_tag
+    logic [7:0] tag_q;                  // per entry, as the simulator flags an array written under several clocks
+
+    assign tag_load[i] = accept & free_first[i];
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk[i])
+    );
+
+    always_ff @(posedge tag_clk[i]) begin
+      tag_q <= desc_data[7:0];
+    end
+
+    assign tag[i] = tag_q;
+  end
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      for (int j = i + 1; j < 32; j++) begin
+        if (j == int'(free_index))
+          older[i][j] <= 1'b1;
+        else if (i == int'(free_index))
+          older[i][j] <= 1'b0;
       end
     end
   end
@@ -239,12 +284,26 @@ module desc_queue
   always_ff @(posedge clk) begin
     if (scan_issue)
       scan_index <= scan_ptr;
-    if (scan_read)
-      scan_deadline <= sram_rdata[45:30];
+  end
+
+  // DEADLINE BANK
+  // loaded in reset as well, but read only behind scan_check
+  logic deadline_clk;
+
+  clock_gate u_deadline_gate (
+    .clk         (clk),
+    .enable      (scan_read | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (deadline_clk)
+  );
+
+  always_ff @(posedge deadline_clk) begin
+    scan_deadline <= sram_rdata[45:30];
   end
 
   // EXPIRED RESULT
   logic [7:0] exp_tag;
+  logic       exp_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,9 +318,16 @@ module desc_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (expire)
-      exp_tag <= tag[scan_index];
+  clock_gate u_exp_gate (
+    .clk         (clk),
+    .enable      (expire | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (exp_clk)
+  );
+
+  // loaded in reset as well, but read only behind exp_valid
+  always_ff @(posedge exp_clk) begin
+    exp_tag <= tag[scan_index];
   end
 
   assign exp_result = '{metric: '0, status: ST_EXPIRED, tag: exp_tag, payload: '0};

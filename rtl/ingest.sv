@@ -4,6 +4,7 @@ module ingest
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // LLR PORT
   input  logic         llr_valid,
@@ -259,17 +260,32 @@ module ingest
   end
 
   always_ff @(posedge clk) begin
-    if ((state == LOOKUP) && lookup_hit) begin
-      slot  <= free_slot;
-      tag   <= head.tag;
-      index <= lookup_index;
-    end
     if (state == LOOKUP)
       count <= '0;
     else if (consume)
       count <= count + 5'd1;
     if (code_pending[1])
       code <= take_desc.code;
+  end
+
+  // PAIRED BLOCK
+  // The gate opens for the whole LOOKUP cycle and the hit is taken inside,
+  // because the hit comes late from the descriptor queue's tag match.
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      ((state == LOOKUP) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (lookup_hit) begin
+      slot  <= free_slot;
+      tag   <= head.tag;
+      index <= lookup_index;
+    end
   end
 
   // SLOT MASK
@@ -304,9 +320,23 @@ module ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue[queue_tail] <= '{slot: slot, tag: tag, desc: take_desc};
+  // QUEUE ENTRIES
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic  entry_clk;
+    cand_t entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((queue_push & (queue_tail == 2'(i))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= '{slot: slot, tag: tag, desc: take_desc};
+    end
+
+    assign queue[i] = entry;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module output_unit
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // SOURCES
   input  logic         dec_valid,
@@ -57,8 +58,10 @@ module output_unit
 
   // FIFO
   logic pop;
+  logic head_load;
 
-  assign pop = head_valid & res_ready;
+  assign pop       = head_valid & res_ready;
+  assign head_load = (~head_valid | pop) & (spare_valid | push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,18 +80,38 @@ module output_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
+  // HEAD AND SPARE BANKS
+  // The head keeps its load condition under the gate, because res_data shows
+  // it during a core reset as well. The spare loads in reset cycles, but is
+  // read only behind spare_valid.
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_load) begin
       if (spare_valid)
         head <= spare;
-      else if (push)
+      else
         head <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      spare <= incoming;
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (push | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   assign res_valid = head_valid;

@@ -510,8 +510,17 @@ module predecoder
   assign ram_ce = ram_read || write_now;
   assign ram_addr = write_now ? res_addr : ram_base(step_stage + 4'd1) + {2'd0, beat_row};
 
+  // The gate's enable comes from registers alone, because issue_ok settles
+  // late. It covers every read of an SRAM step and every row write.
+  logic ram_clock_enable;
+
+  assign ram_clock_enable = ((state == SEQ_ISSUE) && step.src_ram) || write_now;
+
   sram_64x256 u_sram_path0 (
-    .clk   (gclk),
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .clock_enable (ram_clock_enable),
+    .test_enable  (scan_en),
     .ce    (ram_ce),
     .we    (write_now),
     .addr  (ram_addr),
@@ -520,7 +529,10 @@ module predecoder
   );
 
   sram_64x256 u_sram_path1 (
-    .clk   (gclk),
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .clock_enable (ram_clock_enable),
+    .test_enable  (scan_en),
     .ce    (ram_ce),
     .we    (write_now),
     .addr  (ram_addr),

@@ -126,6 +126,7 @@ module rathlin_pdec
   regs u_regs (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .ports_open        (core_open),
     .xreg_req          (xreg_req),
     .xreg_wr           (xreg_wr),
@@ -170,6 +171,7 @@ module rathlin_pdec
   desc_queue u_desc_queue (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .desc_valid   (desc_valid),
     .desc_ready   (desc_ready_q),
     .desc_data    (desc_data),
@@ -211,6 +213,7 @@ module rathlin_pdec
   ingest u_ingest (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .llr_valid        (llr_valid),
     .llr_ready        (llr_ready_q),
     .llr_first        (llr_first),
@@ -264,6 +267,7 @@ module rathlin_pdec
   cand_buf u_cand_buf (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .wr_req     (cb_wr_req),
     .wr_sram    (cb_wr_sram),
     .wr_slot    (cb_wr_slot),
@@ -313,6 +317,7 @@ module rathlin_pdec
   tables u_tables (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .pre_map_req   (pre_map_req),
     .pre_map_row   (pre_map_row),
     .pre_map_gnt   (pre_map_gnt),
@@ -403,6 +408,7 @@ module rathlin_pdec
   sched u_sched (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .now         (now),
     .dec_time    (dec_time),
     .surv_valid  (surv_valid),
@@ -469,6 +475,7 @@ module rathlin_pdec
   output_unit u_output_unit (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dec_valid    (dec_res_valid),
     .dec_ready    (dec_res_ready),
     .dec_result   (dec_res_result),

@@ -2,6 +2,7 @@
 module regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ports_open,             // low from a reset request to the end of the reset
 
   // CROSSING
@@ -124,16 +125,27 @@ module regs (
 
   // TIME BASE
   logic [3:0] prescale;
+  logic       now_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       prescale <= '0;
-      now      <= '0;
-    end else begin
+    else
       prescale <= prescale + 4'd1;
-      if (prescale == 4'd15)
-        now <= now + 16'd1;
-    end
+  end
+
+  clock_gate u_now_gate (
+    .clk         (clk),
+    .enable      ((prescale == 4'd15) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (now_clk)
+  );
+
+  always_ff @(posedge now_clk) begin
+    if (!rst_n)
+      now <= '0;
+    else
+      now <= now + 16'd1;
   end
 
   // STATUS
@@ -195,11 +207,19 @@ module regs (
 
   // RESULT COUNT
   logic [15:0] results;
+  logic        results_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_results_gate (
+    .clk         (clk),
+    .enable      (ev_result | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (results_clk)
+  );
+
+  always_ff @(posedge results_clk) begin
     if (!rst_n)
       results <= '0;
-    else if (ev_result)
+    else
       results <= results + 16'd1;
   end
 
@@ -208,59 +228,120 @@ module regs (
   logic [15:0] pre_longest;
   logic [15:0] dec_run;
   logic [15:0] dec_longest;
+  logic        pre_longest_clk;
+  logic        dec_longest_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pre_run     <= '0;
-      pre_longest <= '0;
+      pre_run <= '0;
     end else begin
       if (!pre_busy)
         pre_run <= '0;
       else if (pre_run != 16'hFFFF)
         pre_run <= pre_run + 16'd1;
-
-      if (pre_run > pre_longest)
-        pre_longest <= pre_run;
     end
+  end
+
+  clock_gate u_pre_longest_gate (
+    .clk         (clk),
+    .enable      ((pre_run > pre_longest) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pre_longest_clk)
+  );
+
+  always_ff @(posedge pre_longest_clk) begin
+    if (!rst_n)
+      pre_longest <= '0;
+    else
+      pre_longest <= pre_run;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dec_run     <= '0;
-      dec_longest <= '0;
+      dec_run <= '0;
     end else begin
       if (!dec_busy)
         dec_run <= '0;
       else if (dec_run != 16'hFFFF)
         dec_run <= dec_run + 16'd1;
-
-      if (dec_run > dec_longest)
-        dec_longest <= dec_run;
     end
+  end
+
+  clock_gate u_dec_longest_gate (
+    .clk         (clk),
+    .enable      ((dec_run > dec_longest) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dec_longest_clk)
+  );
+
+  always_ff @(posedge dec_longest_clk) begin
+    if (!rst_n)
+      dec_longest <= '0;
+    else
+      dec_longest <= dec_run;
   end
 
   // TABLE STAGING
   logic [31:0] map_data [8];
   logic [31:0] crc_data;
+  logic        crc_row_clk;
+  logic        crc_data_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       map_wr_row <= '0;
+    else if (write && sel_map_row)
+      map_wr_row <= xreg_wdata[5:0];
+  end
+
+  clock_gate u_crc_row_gate (
+    .clk         (clk),
+    .enable      ((write & sel_crc_row) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_row_clk)
+  );
+
+  always_ff @(posedge crc_row_clk) begin
+    if (!rst_n)
       crc_wr_row <= '0;
-      crc_data   <= '0;
-      for (int i = 0; i < 8; i++)
-        map_data[i] <= '0;
-    end else begin
-      if (write && sel_map_row)
-        map_wr_row <= xreg_wdata[5:0];
-      if (write && sel_crc_row)
-        crc_wr_row <= xreg_wdata[7:0];
-      if (write && sel_crc_data)
-        crc_data <= xreg_wdata;
-      for (int i = 0; i < 8; i++)
-        if (write && sel_map_data[i])
-          map_data[i] <= xreg_wdata;
+    else
+      crc_wr_row <= xreg_wdata[7:0];
+  end
+
+  clock_gate u_crc_data_gate (
+    .clk         (clk),
+    .enable      ((write & sel_crc_data) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_data_clk)
+  );
+
+  always_ff @(posedge crc_data_clk) begin
+    if (!rst_n)
+      crc_data <= '0;
+    else
+      crc_data <= xreg_wdata;
+  end
+
+  // MAP WORDS
+  for (genvar i = 0; i < 8; i++) begin : g_map_data
+    logic        map_clk;
+    logic [31:0] map_word;
+
+    clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      ((write & sel_map_data[i]) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      if (!rst_n)
+        map_word <= '0;
+      else
+        map_word <= xreg_wdata;
     end
+
+    assign map_data[i] = map_word;
   end
 
   always_ff @(posedge clk) begin
@@ -319,9 +400,19 @@ module regs (
         read_value = map_data[i];
   end
 
-  // no reset: an acknowledge already crossing when a core reset starts must
-  // still carry the data it was raised with
-  always_ff @(posedge clk) begin
+  // No reset, and the read condition stays inside although the gate opens in
+  // reset. An acknowledge already crossing when a core reset starts must still
+  // carry the data it was raised with.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((access & ~xreg_wr) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (access && !xreg_wr)
       xreg_rdata <= read_value;
   end

@@ -4,6 +4,7 @@ module sched
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] now,
   input  logic [23:0] dec_time,
 
@@ -161,15 +162,40 @@ module sched
 
   always_ff @(posedge clk) begin
     late <= late_now;
-    if (surv_valid) begin
-      entry[surv_cand.slot]  <= surv_cand;
-      metric[surv_cand.slot] <= surv_metric;
+  end
+
+  // ENTRY BANKS
+  // Entries have no reset and load the survivor port in reset cycles. This is
+  // harmless because no slot is present before its survivor arrives.
+  logic [15:0] entry_load;
+  logic [15:0] entry_clk;
+
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    cand_t                   entry_q;   // per slot, as the simulator flags an array written under several clocks
+    logic [PRE_METRIC_W-1:0] metric_q;
+
+    assign entry_load[i] = surv_valid & (surv_cand.slot == 4'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_q  <= surv_cand;
+      metric_q <= surv_metric;
     end
+
+    assign entry[i]  = entry_q;
+    assign metric[i] = metric_q;
   end
 
   // DROP RESULT
   logic [7:0] drop_tag;
   logic [8:0] drop_metric;
+  logic       drop_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,12 +210,18 @@ module sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drop_load) begin
-      free_slot   <= drop_slot;
-      drop_tag    <= entry[drop_slot].tag;
-      drop_metric <= (metric[drop_slot] > PRE_METRIC_W'(511)) ? 9'd511 : metric[drop_slot][8:0];
-    end
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  // loaded in reset as well, but read only behind drop_valid and free_valid
+  always_ff @(posedge drop_clk) begin
+    free_slot   <= drop_slot;
+    drop_tag    <= entry[drop_slot].tag;
+    drop_metric <= (metric[drop_slot] > PRE_METRIC_W'(511)) ? 9'd511 : metric[drop_slot][8:0];
   end
 
   // the drop event is the free pulse itself, a plain net for the deadline flag

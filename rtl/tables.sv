@@ -2,6 +2,7 @@
 module tables (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // MAP READS
   input  logic         pre_map_req,
@@ -61,7 +62,10 @@ module tables (
   end
 
   sram_64x256 u_sram_map (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (map_read | map_wr_req),
+    .test_enable  (scan_en),
     .ce    (map_read | map_wr_req),
     .we    (~map_read),
     .addr  (map_addr),
@@ -91,7 +95,10 @@ module tables (
   end
 
   sram_256x32 u_sram_crc (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (crc_read | crc_wr_req),
+    .test_enable  (scan_en),
     .ce    (crc_read | crc_wr_req),
     .we    (~crc_read),
     .addr  (crc_addr),

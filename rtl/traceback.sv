@@ -4,6 +4,7 @@ module traceback
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // HAND-OFF
   input  logic         start_valid,
@@ -120,7 +121,10 @@ module traceback
   end
 
   sram_256x32 u_sram_dec0 (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (mem_ce[0]),
+    .test_enable  (scan_en),
     .ce    (mem_ce[0]),
     .we    (mem_we[0]),
     .addr  (mem_addr[0]),
@@ -129,7 +133,10 @@ module traceback
   );
 
   sram_256x32 u_sram_dec1 (
-    .clk   (clk),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (mem_ce[1]),
+    .test_enable  (scan_en),
     .ce    (mem_ce[1]),
     .we    (mem_we[1]),
     .addr  (mem_addr[1]),
