@@ -11,15 +11,27 @@ set block [ord::get_db_block]
 buffer_ports
 detailed_placement
 
-# SRAM CLOCK PINS OFF
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off here and hung on
-# the register tree's leaves once it stands.
-set sram_clocks {}
-foreach inst [fakeram_instances] {
-  set pin [$inst findITerm clk]
-  lappend sram_clocks [list $pin [$pin getNet]]
-  $pin disconnect
+# SRAM GATES OFF
+# Each SRAM is clocked through a gate of its own. The tree builder would give
+# those gates a macro tree, clocked well ahead of the registers, so their
+# clock pins are taken off here and hung on the register tree's leaves once it
+# stands.
+proc sram_gate {macro} {
+  set net [[$macro findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: no clock gate drives the clock pin of [$macro getName]"
+}
+
+set sram_gates {}
+foreach macro [fakeram_instances] {
+  set gate [sram_gate $macro]
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_gates [list $macro $gate [$gate_clock getNet]]
+  $gate_clock disconnect
 }
 
 # TREE
@@ -33,12 +45,14 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_buffer BUFx4_ASAP7_75t_SL -max_skew 40 -no_inverters
 
-# SRAM CLOCK PINS ON THE LEAVES
-# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the
-# leaf buffer nearest its clock pin under the net that clocked it before, so a
-# gated SRAM stays behind its own gate and is clocked at the leaves' level. Its
-# clock pin (25 fF, some sixty register clock pins) hung on a register leaf
-# took that leaf's slew past 60 ps at the typical corner.
+# SRAM GATES ON THE LEAVES
+# Each SRAM gate takes the place of a leaf buffer: it is fed from the net that
+# feeds the leaf buffer nearest the macro's clock pin under the net that
+# clocked it before, so a gated SRAM stays behind its unit's gate and is
+# clocked at the leaves' level. The gate stands by the clock pin. It becomes
+# an ICGx8DC, which drives the pin's 25 fF in about 27 ps at the slow corner,
+# close to a leaf buffer; an ICGx4 there put the macros up to 22 ps after the
+# latest register.
 proc register_clock_pin {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
@@ -81,10 +95,11 @@ proc leaf_driver {net} {
 }
 
 set db [ord::get_db]
-set sram_clock_buffer BUFx8_ASAP7_75t_SL
-set sram_leaf_count 0
-foreach item $sram_clocks {
-  lassign $item pin root
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set hung_gates {}
+foreach item $sram_gates {
+  lassign $item macro gate root
+  set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] - px py
   set best ""
   set best_distance 1e18
@@ -101,30 +116,25 @@ foreach item $sram_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts: no register leaf under [$root getName] for [[$pin getInst] getName]"
+    error "cts: no register leaf under [$root getName] for [$macro getName]"
   }
   set leaf_buffer [[leaf_driver $best] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set macro [$pin getInst]
-  set index [incr sram_leaf_count]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  # The buffer stands 2 um out from the macro's edge, level with the pin;
+  $gate swapMaster $sram_gate_master
+  [$gate findITerm CLK] connect $parent
+  lappend hung_gates [list $macro $gate $parent]
+  # The gate stands 2 um out from the macro's edge, level with the pin;
   # detailed placement makes it legal.
   set box [$macro getBBox]
   set offset [expr {2 * [$block getDbUnitsPerMicron]}]
   if {$px < ([$box xMin] + [$box xMax]) / 2} {
-    set bx [expr {[$box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+    set gx [expr {[$box xMin] - $offset - [[$gate getMaster] getWidth]}]
   } else {
-    set bx [expr {[$box xMax] + $offset}]
+    set gx [expr {[$box xMax] + $offset}]
   }
-  $buffer setLocation $bx $py
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on clkbuf_sram_%d, fed from %s beside %s, %.1f um from the pin" [$macro getName] $index \
+  $gate setLocation $gx $py
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s through %s, fed from %s beside %s, %.1f um from the pin" [$macro getName] [$gate getName] \
     [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 detailed_placement
@@ -135,6 +145,52 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+
+# SRAM GATES BALANCED
+# A gate is slower than the leaf buffer it stands in for, so a macro fed from
+# the leaf buffer's parent can be clocked after every register. Such a gate
+# moves up to the net that feeds the parent's buffer, where that brings its
+# macro closer to the registers' mean arrival.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+puts [format "cts: registers of clk_core at %.1f ps on average" $register_mean]
+
+foreach item $hung_gates {
+  lassign $item macro gate parent
+  set macro_pin [$macro getName]/clk
+  set at_parent [clock_arrival $macro_pin]
+  set driver [leaf_driver $parent]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "cts: %s at %.1f ps, fed from %s" [$macro getName] $at_parent [$parent getName]]
+    continue
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $upper
+  estimate_parasitics -placement
+  set at_upper [clock_arrival $macro_pin]
+  if {abs($at_upper - $register_mean) < abs($at_parent - $register_mean)} {
+    puts [format "cts: %s at %.1f ps, fed from %s (%.1f ps from %s)" [$macro getName] $at_upper \
+      [$upper getName] $at_parent [$parent getName]]
+  } else {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $parent
+    estimate_parasitics -placement
+    puts [format "cts: %s at %.1f ps, fed from %s (%.1f ps from %s)" [$macro getName] $at_parent \
+      [$parent getName] $at_upper [$upper getName]]
+  }
+}
 report_stage 6_1_cts_tree
 
 # TIMING REPAIR
