@@ -41,6 +41,37 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# CLOCK GATE ENABLES
+# Each gate's enable is timed at the slow corner here, so that a late enable
+# shows at placement.
+set gate_slacks {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {![string is double -strict $slack]} {
+    fail "clock gate [$inst getName]: no setup slack on its enable ($slack)"
+    continue
+  }
+  lappend gate_slacks [list $slack [$inst getName]]
+}
+set gate_slacks [lsort -real -index 0 $gate_slacks]
+puts "check: [llength $gate_slacks] clock gates, enable slack at the slow corner:"
+foreach item [lrange $gate_slacks 0 4] {
+  lassign $item slack name
+  puts [format "check:   %8.1f ps %s" $slack $name]
+}
+if {![llength $gate_slacks]} {
+  fail "no clock gate found"
+}
+foreach item $gate_slacks {
+  lassign $item slack name
+  if {$slack < 0} {
+    fail [format "clock gate %s: enable slack %.1f ps" $name $slack]
+  }
+}
+
 # MACROS
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
