@@ -9,7 +9,7 @@
    output logic [9:0]   better_metric,
    output logic         busy,
  
-@@ -750,14 +750,16 @@
+@@ -762,14 +762,16 @@
    assign better_metric = better_metric_q;
  
    // METRIC STOP ENTRY
@@ -31,7 +31,7 @@
  
    TIELOx1_ASAP7_75t_R u_metric_tie (
      .L (metric_tie)
-@@ -768,7 +770,7 @@
+@@ -780,7 +782,7 @@
      .INVERT (1'b1)
    ) u_metric_over (
      .clk (gclk),
@@ -40,10 +40,9 @@
      .q   (metric_over),
      .pin (metric_over_n)
    );
-Only in b/rtl: predecoder.sv.orig
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
-@@ -137,10 +137,11 @@
+@@ -149,10 +149,11 @@
    end
  
    // STATUS
@@ -56,7 +55,7 @@ Only in b/rtl: predecoder.sv.orig
  
    assign status_read  = access & ~xreg_wr & sel_status;
    assign status_write = write & sel_status;
-@@ -161,6 +162,15 @@
+@@ -173,6 +174,15 @@
      end
    end
  
@@ -72,7 +71,7 @@ Only in b/rtl: predecoder.sv.orig
    // CONTROL REGISTERS
    always_ff @(posedge clk) begin
      if (!rst_n)
-@@ -295,7 +305,7 @@
+@@ -376,7 +386,7 @@
      if (sel_id)
        read_value = BLOCK_ID;
      if (status_read)
