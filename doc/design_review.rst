@@ -271,3 +271,50 @@ stood. Where it failed, the design was changed at the cause and the run kept.
        slow corner in ``func``, with the clock at the leaves 262 to 291 ps
        after the port (``make own-checks``)
 
+
+Power release
+-------------
+
+The clock gates of release 1.1 changed the architecture after the freeze,
+so the change was read again against the requirements and the plan, in the
+same way. Each finding names its failing case and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - a bank gate held off in reset never clocks its bank during the reset
+       cycles: STOP_THRESHOLD (10 flops, reset value 1023) keeps its
+       power-up value, say 200, so B1 stops every candidate above it, and
+       it stays unknown in the four-state run. A core reset in mid-traffic
+       leaves a gated busy list with slots busy for ever
+     - serious
+     - a bank gate is enabled by its load or by the core's synchronized
+       reset, so every bank is clocked in each reset cycle. Only the SRAM
+       gates are held off in reset. STOP_THRESHOLD and the slot busy flags
+       stay on ungated leaves
+     - the four-state check (``make own-checks``): no unknown control
+       output, and none of the 91 gate enables unknown from the second
+       core reset cycle on. It failed on an RTL copy with an SRAM gate
+       enable that no reset sets. The bench runs ``test=r5_core_reset+r6_reset_ack``
+       and ``test=r8_reset_ports+bypass_reset`` (core resets in mid-traffic
+       and an access in the first cycle after each reset) in both
+       steppings' whole runs
+   * - R19
+     - the spares were sized at 2.5% of a projected 80,000 instances. With
+       about 95,000 synthesized cells, 12,000 hold buffers and the new
+       gates, 200 modules would be 1.83%
+     - moderate
+     - no change: the routed block of release 1.0 had 2.85% of 117,281
+       instances in spare modules, every cell within 13.3 um of one, and
+       the gates add under 0.1% of the instances. The spare script sizes
+       the count from the placed block, not from the projection alone
+     - the own spare recount on the routed block: 323 modules, 2.83% of
+       114,142 instances, every cell within 15.1 um of a module
+       (``make own-checks`` on the layout of the design of ``2186778``)

@@ -14,6 +14,11 @@ gave the same figures (``runs/release_1_0.rst``). "Read-back" is what the
 hand-off's read-back (``scripts/read_views.py``) prints on the views of that
 layout.
 
+These figures are those of release 1.0. The clock-gated layout of release
+1.1 has the same outline, pins, grid and port budgets, and draws less power
+(:doc:`spec`, Size and power), but its views have not been handed off yet,
+so its insertion delays, drop and spare map are not given here.
+
 Pins
 ----
 

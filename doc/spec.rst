@@ -256,8 +256,28 @@ line, both for the registers and for the ports. The reset rules at the ports
 are in :doc:`interface`.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
-clocks at 100 MHz, ``test_mode`` at 1, ``scan_en`` timed). Each decoder has a
-clock gate that stops it when idle, with ``scan_en`` as the gate's test enable.
+clocks at 100 MHz, ``test_mode`` at 1, ``scan_en`` timed). Every clock gate
+sits behind the ``clock_gate`` wrapper and has ``scan_en`` as its test enable,
+so shift reaches every flop. There are three kinds of gate:
+
+- Each decoder has a gate that stops it when idle, and the full decoder a
+  second one on its metric loop.
+- Each SRAM wrapper has a gate of its own, enabled only in cycles that read
+  or write the macro and held off in reset. The full decoder's path-LLR and
+  partial-sum macros and the pre-decoder's path macros take an enable decoded
+  from registers alone, which covers every access cycle, because the access
+  enables themselves settle too late for a gate ahead of the clock pin.
+- Register banks that load in a small share of the cycles (scheduler entries,
+  descriptor tags and ages, ingest's ready queue, the core registers' tables,
+  counters and read data, and the output unit's two results) are gated by
+  their load enables, where one enable serves at least a byte. A bank gate is
+  enabled by its load or by the core's synchronized reset, so every bank
+  takes its reset value in each reset cycle. The spare flops stay on ungated
+  leaves.
+
+With its clock stopped a macro holds its last read word, and with the clock
+running and no access its read data is unknown. Every reader takes read data
+in the cycle after its read, so neither case reaches a register.
 
 Floorplan
 ---------
@@ -273,16 +293,18 @@ Signals route on M2 to M7, and M8 and M9 carry the supply. The sizes and the
 grid are derived in :doc:`floorplan`.
 
 The clock enters at the middle of the south edge and is taken to the centre
-of the block before it branches. The SRAM clock pins hang on the register
-tree, not on a tree of their own.
+of the block before it branches. Each SRAM's gate hangs on the register tree
+beside the macro's clock pin, at the level of a leaf buffer, not on a tree of
+its own.
 
-Size
-----
+Size and power
+--------------
 
-The requirements estimate about 50,000 standard cells. Synthesis of the
-frozen RTL with the metric stop's entry (``make synth``, ``DEC_PES`` = 8,
-registers kept) gives 95,512 cells, before scan, spares, clock tree and
-hold buffers:
+The requirements estimate about 50,000 standard cells. Synthesis of the RTL
+of release 1.1 (``make synth``, ``DEC_PES`` = 8, registers kept) gives
+91,544 cells, before scan, spares, clock tree and hold buffers. The frozen
+RTL of release 1.0 gave 95,512, and the difference is the enable
+multiplexers that the register bank gates replaced:
 
 .. list-table::
    :header-rows: 1
@@ -292,46 +314,46 @@ hold buffers:
      - Cells
      - Area (um2)
    * - full decoder and traceback
-     - 56,499
-     - 15,842
+     - 56,611
+     - 15,882
    * - pre-decoder
-     - 21,014
-     - 6,003
+     - 20,714
+     - 5,990
    * - scheduler
-     - 5,615
-     - 830
-   * - descriptor queue
-     - 3,380
-     - 535
+     - 3,751
+     - 661
    * - top-level glue
-     - 3,184
-     - 224
+     - 2,774
+     - 213
+   * - descriptor queue
+     - 2,254
+     - 459
    * - ingest
-     - 1,809
-     - 282
+     - 1,417
+     - 248
    * - registers
-     - 1,553
-     - 257
+     - 1,263
+     - 223
    * - candidate buffer
-     - 1,110
-     - 2,971
+     - 1,129
+     - 2,972
    * - output unit
-     - 1,017
-     - 164
-   * - register port
-     - 197
-     - 36
+     - 1,014
+     - 159
    * - tables
-     - 79
-     - 1,871
+     - 362
+     - 1,884
+   * - register port
+     - 201
+     - 37
    * - reset synchronizers
-     - 55
+     - 54
      - 8
    * - total
-     - 95,512
-     - 29,024
+     - 91,544
+     - 28,737
 
-The two decoders hold 81% of the cells. The full decoder keeps eight paths
+The two decoders hold 84% of the cells. The full decoder keeps eight paths
 of 16-bit metrics, ranks 16 children to 8 survivors at every information
 bit, and moves LLRs between eight paths through a crossbar, and the
 pre-decoder does the same for two paths with 16 PEs each. These widths and
@@ -340,6 +362,44 @@ from the PE count: ``DEC_PES`` = 4 saves 13% of the cells and misses the
 full decoder's 1,900-cycle limit (``runs/synthesis_dec_pes.rst``). The
 estimate of 50,000 therefore does not hold for this function at these
 limits. Nothing was cut to approach it, and nothing was added to fill it.
+
+Power at the workload is the sign-off's figure at the typical corner, with
+the activity of the bench's workload run and the limits' fixed macro
+figures (14.80 mW for the 14 macros) added. It is an estimate, because the
+SRAMs' timing and power views are typical only. Release 1.0 drew 56.47 mW,
+of which 23.84 mW went to the SRAMs' clock pins and leakage, since the
+macro's view charges 1.345 pJ on every clock edge whether the macro is
+enabled or not, and seven macros saw every edge (``runs/power_first.rst``).
+That report is the reason for the only RTL change after the freeze that
+did not come from a failing check: the SRAM and register bank gates
+described under clocks, resets and modes. The layout of release 1.1 draws
+32.67 mW against the goal of 46.0 (``runs/power_gates.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Share (mW)
+     - Release 1.0
+     - Release 1.1
+   * - fixed macro figures of the limits
+     - 14.80
+     - 14.80
+   * - SRAM clock pins, other pins and leakage
+     - 23.84
+     - 4.25
+   * - flops
+     - 9.43
+     - 6.62
+   * - clock tree buffers and clock gates
+     - 5.51
+     - 4.03
+   * - combinational cells
+     - 2.88
+     - 2.97
+   * - total
+     - 56.47
+     - 32.67
 
 Memories
 --------

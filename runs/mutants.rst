@@ -288,3 +288,54 @@ The control survivor is the ``next_found`` compare argued above. The check
 was not run on B1, whose bench passes with the new test. The cases give the
 large group to slot 2 only, at one node of one map, so a draw that moves
 the mutant to another slot is not covered by them.
+
+Clock gates
+-----------
+
+The clock gates of release 1.1 moved load conditions into gate enables and
+added new expressions, so the draw changed. The mutant check on the gated
+RTL (``signoff run ... --only design,bench,coverage,mutants`` on a working
+copy whose RTL is that of ``1b8d015``) caught fewer, still above the
+bars::
+
+    PASS  mutants      2 of 2 items passed, 1113 s
+            note: survivor 22 (all): rtl/sram_32x46.sv:22: u_decoder.g_llr_upper.u_sram_llr2.rst_n stuck at 1 in 'clock_enable & rst_n', in the logic of u_desc_queue.u_sram_desc.u_gate.enable
+            note: survivor 23 (all): rtl/clock_gate.sv:9: u_cand_buf.u_sram_cand1.u_gate.enable stuck at 1 at pin ENA of u_cand_buf.u_sram_cand1.u_gate.u_icg
+            note: survivor 33 (all): rtl/desc_queue.sv:261: 'i == int'(free_index)' inverted, in the logic of u_desc_queue.older
+            note: survivor 93 (control): rtl/predecoder.sv:222: '4'(s) < code_stages' stuck at 1, in the logic of u_predecoder.next_found
+            note: survivor 111 (control): rtl/ingest.sv:284: u_desc_queue.lookup_hit stuck at 1 as the condition of 'if (lookup_hit) begin', in the logic of u_ingest.index
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Release 1.0 RTL with ``slot_penalty``
+     - Gated RTL
+   * - all modules (bar 26)
+     - 30 of 30
+     - 27 of 30 (2 proved equivalent, 2 set aside)
+   * - control logic (bar 14)
+     - 19 of 20
+     - 18 of 20 (2 proved equivalent)
+
+The bench is locked for this release, so no survivor got a test. Each is
+listed here with what a test would need:
+
+- 22 opens the descriptor SRAM's gate in reset cycles. The queue makes no
+  access in reset, so only the power changes. No port shows it.
+- 23 keeps a candidate SRAM's gate open, which only costs power: with the
+  clock running and no access the macro's read data is unknown, and no
+  reader takes it then. A test would have to watch the macro's clock.
+- 33 corrupts the age matrix among the entries that are not being written.
+  The age order decides only between waiting descriptors with one tag,
+  which the interface allows in the few cycles between the end of the older
+  one's block and its removal (``doc/interface.rst``). A test would need a
+  descriptor accepted in that window, with another accepted between the
+  two. We found none among the bench's runs, so this is a gap of the bench.
+  Release 1.0 has the same expression under its accept condition.
+- 93 is the ``next_found`` compare argued above.
+- 111 loads ingest's pairing index on a lookup miss as well as on a hit.
+  The index is read only after a hit, which loads it again, so we expect no
+  test to reach it. The same change on the release 1.0 RTL gave the same
+  port traces in all twelve bench runs.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``50c393b``, tagged ``release-1.0``. It signs off the
+Release 1.0 is commit ``50c393b``. It signs off the
 base block and its metal-only B1 stepping, both from the layout that the
 sixth whole run signed off (``signoff_sixth.rst``).
 

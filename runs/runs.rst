@@ -171,3 +171,30 @@ and placement parasitics. The record column names the run's record.
      - 0 judged
      - 16,100
      - ``release_1_0.rst``
+   * - SRAM gates as ICGx4 (working copy, not kept as a commit, ``--only power,slack``)
+     - GDS
+     - +20.2 (sign-off)
+     - 0
+     - +17.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 16,462
+     - ``power_gates.rst``
+   * - SRAM and bank gates (design of 2186778, ``--only power,slack,clocks,electrical``)
+     - GDS
+     - +30.0 (sign-off)
+     - 0
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 16,039
+     - ``power_gates.rst``
+   * - whole runs of the gated design (design of 2186778, ``--record``)
+     - sign-off of both revisions
+     - +30.0 (sign-off)
+     - 0
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 15,830
+     - ``signoff_power.rst``
