@@ -317,4 +317,4 @@ same way. Each finding names its failing case and what covers it.
        the count from the placed block, not from the projection alone
      - the own spare recount on the routed block: 323 modules, 2.83% of
        114,142 instances, every cell within 15.1 um of a module
-       (``make own-checks`` on the layout of the design of ``2186778``)
+       (``make own-checks`` in the release run of ``a446009``)

@@ -373,7 +373,8 @@ enabled or not, and seven macros saw every edge (``runs/power_first.rst``).
 That report is the reason for the only RTL change after the freeze that
 did not come from a failing check: the SRAM and register bank gates
 described under clocks, resets and modes. The layout of release 1.1 draws
-32.67 mW against the goal of 46.0 (``runs/power_gates.rst``):
+32.67 mW against the goal of 46.0 in the base's release run on ``a446009``
+(``runs/release_1_1.rst``; the trials are in ``runs/power_gates.rst``):
 
 .. list-table::
    :header-rows: 1

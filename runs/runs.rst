@@ -198,3 +198,12 @@ and placement parasitics. The record column names the run's record.
      - 0 judged
      - 15,830
      - ``signoff_power.rst``
+   * - release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of a446009, then ``make handoff``
+     - sign-off of both revisions, hand-off
+     - +30.0 (sign-off)
+     - 0
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 15,830
+     - ``release_1_1.rst``

@@ -101,6 +101,7 @@ the base's 114,128 placed cells.
 What was not run
 ----------------
 
-- The release run from a clean checkout and ``make handoff``.
+- The release run from a clean checkout and ``make handoff`` came after
+  these runs, on ``a446009`` (``release_1_1.rst``).
 - B1's own checks are the base's, since B1 changes no cell: they were not
   run on the B1 database.
