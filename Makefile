@@ -17,6 +17,9 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The included files define targets of their own, so the default is named.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/checks.mk
 
