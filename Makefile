@@ -242,3 +242,6 @@ clean:
 
 # B1 STEPPING
 include eco/b1.mk
+
+# PROOFS OF MUTANTS FROM RESET (a record run, not in CI)
+include tools/mutant_equiv.mk

@@ -339,3 +339,83 @@ listed here with what a test would need:
   The index is read only after a hit, which loads it again, so we expect no
   test to reach it. The same change on the release 1.0 RTL gave the same
   port traces in all twelve bench runs.
+
+Proofs from reset
+-----------------
+
+The mutant check simulates its mutants, so it can show a survivor
+equivalent only where no state reached after reset is needed. ``make
+mutant-equiv`` (``tools/README.rst``) asks the equivalence tool for a proof
+from reset: the unit with the mutant, synthesized alone, against the
+reference of the unpatched unit, both after two clocks of reset, registers
+free, ``scan_en`` at 0. Each patch in ``runs/mutants/`` is one mutant; the
+survivors are written as the mutant check's notes above give them, and for
+93 at ``s = 5``, the iteration that the argument above names. Runs on the
+RTL of ``422ac5e``, 4 threads, wall time from each ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - Unit
+     - Patch
+     - Verdict
+     - Wall
+   * - predecoder
+     - none (control)
+     - EQUIVALENT
+     - 8 s
+   * - predecoder
+     - ``start_ready_high``: ``start_ready`` stuck at 1 (a bad input)
+     - NOT-EQUIVALENT, ``cb_slot[0]`` in frame 5
+     - 37 s
+   * - predecoder
+     - ``next_found_all``: the compare stuck at 1 in every iteration
+     - NOT-EQUIVALENT, ``map_row[0]`` in frame 964
+     - 1,175 s
+   * - predecoder
+     - ``next_found_s5``: survivor 93, budget 3,600 s
+     - INCONCLUSIVE, no relation found; no trace
+     - 2,300 s
+   * - ingest
+     - none (control)
+     - EQUIVALENT
+     - 1 s
+   * - ingest
+     - ``pair_load_on_miss``: survivor 111
+     - NOT-EQUIVALENT, ``take_index[0]`` in frame 5
+     - 2 s
+   * - desc_queue
+     - none (control)
+     - EQUIVALENT
+     - 1 s
+   * - desc_queue
+     - ``age_order_inverted``: survivor 33
+     - NOT-EQUIVALENT, ``lookup_index[0]`` in frame 12
+     - 3 s
+
+What they show:
+
+- The set-up proves each unit against its own synthesis and finds the two
+  bad inputs. The second difference lies 964 frames from reset, so the
+  search reaches far into a candidate; in the bench the same change shows
+  as a longer pre-decode of short codes (``decode_times``, above).
+- 93 is neither proved nor refuted. The tool found no relation between the
+  registers of the two within its share of the budget, and no run from
+  reset that parts them at a port, though some of its runs parted paired
+  registers inside. That fits the argument above, under which the mutant
+  differs only while the pre-decoder is idle and ``code_stages`` still
+  holds its power-up value, in registers loaded again at the next start,
+  but it is a reading, not a proof. 93 stays argued equivalent, and the
+  mutant check's figures count it as a survivor.
+- 111 differs at ingest's own port: after a lookup miss ``take_index``
+  holds the missed lookup's index, where the design keeps the last hit's.
+  The argument above is about the descriptor queue, whose takes, frees and
+  scan guard count ``take_index`` only in cycles with ``take_req`` high,
+  in ingest's TAKE state, which only a hit reaches, and the hit loads the
+  index again. A proof of that needs the whole block, which this job does
+  not run; 111 stays argued.
+- 33 differs at the queue's port. The queue's inputs are free in this
+  job, not those that ingest and the descriptor port give, and the trace
+  was not turned into a case for a test. It stays a gap of the bench, as
+  above.
