@@ -13,7 +13,9 @@ Frozen set
 
 We count on the frozen set that ``model/gen_cases.py`` writes into the
 bit-type map for the workload: the K = 164 most reliable bits of N = 512
-by polarization weight. Two rate-matching cases matter:
+by polarization weight. The limits also cover the frozen set of TS 38.212
+section 5.3.1.2 at K = 164, which these counts do not include, and no limit
+is given for other maps. Two rate-matching cases matter:
 
 - E = 864 (aggregation level 8) is repeated, so nothing is frozen beyond the
   weight order, and ``u_127`` is the first information bit.

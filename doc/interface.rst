@@ -5,7 +5,9 @@ The block has four functional ports and a test port. Every functional port
 except the register port is on ``clk_core`` (800 MHz). The register port is
 on ``clk_reg`` (200 MHz), which is asynchronous to ``clk_core``. Valid/ready
 ports transfer a word on every rising clock edge at which both valid and
-ready are high.
+ready are high. A source may lower valid, or change its word, before the
+transfer. A result, once valid, holds until ``res_ready`` takes it or a core
+reset closes the port.
 
 Ports
 -----
@@ -155,7 +157,10 @@ Descriptors
 
 A descriptor announces one candidate. It must be accepted before the first
 beat of the candidate's LLR block. Up to 32 descriptors can wait for their
-blocks. ``desc_ready`` is low while all 32 entries are in use.
+blocks. ``desc_ready`` is low while all 32 entries are in use, and for single
+cycles in which the descriptor SRAM serves a take or the expiry scan. An
+expired descriptor keeps its entry until its EXPIRED result has been passed
+to the result queue.
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +191,16 @@ blocks. ``desc_ready`` is low while all 32 entries are in use.
      -
      - not used
 
-A tag can be given to a new descriptor only once the last descriptor with
-that tag is done at the port. That descriptor is done when its block has been
+A tag can be given to a new descriptor from the edge after the last
+descriptor with that tag is done at the port. That descriptor is done when its block has been
 taken whole, from ``llr_first`` to ``llr_last`` on beat N/16 - 1, or when it
 has had its result or was lost in a core reset and no beat of its block is
 left to send. With this rule, and each descriptor accepted before its block,
 a block never pairs with a descriptor other than its own, even when it
-arrives after its descriptor has expired or was erased by a core reset. Two
-descriptors with one tag share the queue only in the few cycles between the
-end of the older one's block and its removal, and the next block with that
-tag pairs with the newer one.
+arrives after its descriptor has expired or was erased by a core reset. A
+descriptor whose block is complete no longer waits, so the next block with
+its tag pairs with the newer descriptor even while the older one is still
+being taken from the queue.
 
 LLR blocks
 ----------
@@ -205,25 +210,40 @@ A block is the N/16 beats of one candidate in LLR order, from the beat with
 ``16b+15``. An LLR is a two's complement number, positive when the code bit
 is more likely 0. The value -128 is taken as -127.
 
-The first beat is paired with the oldest waiting descriptor of the same tag.
-The block is discarded, and STATUS bit 0 set, when:
+The first beat is paired with the oldest descriptor of the same tag that is
+waiting at the edge that takes the beat. A descriptor accepted at that edge
+is not yet waiting, and one that the expiry scan has found expired is no
+longer waiting. The block is discarded, and STATUS bit 0 set, when:
 
 - no descriptor with its tag is waiting when its first beat is taken,
 - a beat with ``llr_first`` arrives before the expected last beat,
 - ``llr_last`` is missing on, or present before, beat N/16 - 1.
 
-A discarded block leaves its descriptor waiting, unless the descriptor was
-the missing one. A block whose descriptor has expired or was lost in a core
-reset is the first case above, and it holds no candidate slot. Beats that
-arrive outside a block (after a reset, or after a discarded block's last
-beat) are taken and dropped until the next first beat.
-``llr_ready`` falls when all 16 candidate slots are in use at a first beat,
-and when the candidate buffer is busy with decoder reads. It is a register
-output, so ingest can take one more beat after such a cycle and holds it in a
-two-beat buffer. A block is paired at its first beat and its descriptor is
-taken from the queue after its last beat. A descriptor whose deadline passes
-while its block is still arriving gives EXPIRED, and the rest of the block is
-dropped without setting STATUS bit 0.
+STATUS bit 0 is set at the second ``clk_core`` edge after the edge that takes
+the beat that causes the discard. A discarded block leaves its descriptor
+waiting, unless the descriptor was the missing one. A block whose descriptor
+has expired or was lost in a core reset is the first case above, and it
+holds no candidate slot. Beats that arrive outside a block (after a reset,
+or after a discarded block's last beat) are taken and dropped until the next
+first beat.
+
+A block is complete at the edge that takes its last beat. From then on its
+descriptor no longer waits and cannot expire, and it is taken from the queue
+once ingest has written the block to its slot. A descriptor that the expiry
+scan finds expired while its block is still arriving gives EXPIRED, and the
+rest of the block is dropped without setting STATUS bit 0. The scan finds a
+passed deadline within 160 cycles, so a block completed within 160 cycles
+after its deadline passed may still be paired.
+
+Ingest writes a block to one of the 16 candidate slots. ``llr_ready`` falls
+when all 16 slots are in use at a first beat, and when the candidate buffer
+is busy with decoder reads. Ingest also holds ``llr_ready`` low for two
+cycles after the second beat of each block while it pairs the block, and for
+two more when the block follows the one before at once, while that block's
+descriptor is taken. Without decoder reads an eight-beat block takes ten
+cycles on its own and twelve in a back-to-back stream. ``llr_ready`` is a register
+output, so ingest can take one more beat after such a cycle and holds it in
+a two-beat buffer.
 
 Results
 -------
@@ -279,7 +299,8 @@ one result.
      - pre-decoder path 0's metric
    * - 4
      - EXPIRED
-     - the descriptor's deadline passed before its block was complete
+     - the expiry scan found the descriptor's deadline passed before its
+       block was complete
      - 0
 
 Results leave in the order in which they are ready. When several are ready in
@@ -297,7 +318,8 @@ read. An access takes about two ``clk_reg`` cycles for the crossing each way
 and a few core cycles, and a table write can wait for decoder reads.
 
 Every register lives on ``clk_core``. Addresses not listed read 0 and ignore
-writes, and are acknowledged like any other.
+writes, and are acknowledged like any other. Bits outside a register's
+fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +365,8 @@ writes, and are acknowledged like any other.
      - PRE_METRIC
      - RO
      - 0
-     - bits 9:0, the pre-decoder's path 0 metric, saturated at 1023
+     - bits 9:0, path 0's metric of the running candidate, or of the last
+       one while the pre-decoder is idle, saturated at 1023
    * - 0x018
      - RESULTS
      - RO
@@ -476,9 +499,10 @@ Where requests meet
        firmware rewrites it sees each row either old or new, so firmware
        must load a table only while no candidate that uses it is in flight
    * - descriptor SRAM
-     - a block's pairing read goes before a new descriptor's write, which
-       goes before the expiry scan. ``desc_ready`` is low in a cycle that
-       the SRAM gives to a pairing read
+     - a take goes before a new descriptor's write, which goes before the
+       expiry scan. ``desc_ready`` is low in a cycle that the SRAM gives to
+       a take, and in the cycle after one in which a take or a write kept
+       the scan waiting
    * - register port against decoders
      - registers are read and written between decoder cycles; a new
        STOP_THRESHOLD or DEC_TIME is used from the next cycle on
@@ -525,7 +549,9 @@ cycles is in :doc:`spec`.
      - 18th after it rises
 
 While the ports are closed, ``llr_ready``, ``desc_ready`` and ``res_valid``
-are low and the core takes no register access. Beats and descriptors taken
+are low and the core takes no register access. ``llr_ready`` and
+``desc_ready`` are first high at the 20th ``clk_core`` edge after
+``rst_core_n`` rises. Beats and descriptors taken
 before the request, and results not yet taken, are lost with the reset.
 The core keeps running until its own reset starts, but nothing it does then
 reaches a port.

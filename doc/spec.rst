@@ -31,7 +31,7 @@ Data flow
      - 2 macros
    * - ``desc_queue``
      - 32 waiting descriptors, tag match, expiry scan
-     - 32x46 SRAM, tags in flops
+     - 32x46 SRAM, tags and codes in flops
    * - ``predecoder``
      - list decoder with 2 paths and 16 PEs a path, rate-0 and repetition
        pruning, distributed-CRC early stop
@@ -209,6 +209,8 @@ Worst-case decode time
 
 The limits are 1,300 cycles for the pre-decoder and 1,900 for the full
 decoder, for a 512-bit candidate at the largest DCI size (K = 164). The
+limits hold for K = 164 with the frozen set of the polarization weight or of
+TS 38.212 section 5.3.1.2, and no limit is given for other maps. The
 derivation from the pruned tree is in :doc:`cycle_budget`, and the workload
 run measures both.
 

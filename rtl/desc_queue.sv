@@ -17,6 +17,9 @@ module desc_queue
   input  logic [7:0]  lookup_tag,
   output logic        lookup_hit,
   output logic [4:0]  lookup_index,
+  output logic [1:0]  lookup_code,
+  input  logic        hold_valid,
+  input  logic [4:0]  hold_index,
   input  logic        take_req,
   input  logic [4:0]  take_index,
   output logic        take_ack,
@@ -26,12 +29,17 @@ module desc_queue
   output logic        exp_valid,
   input  logic        exp_ready,
   output result_t     exp_result,
-  output logic        ev_expired
+  output logic        ev_expired,
+  output logic [4:0]  expired_index
 );
 
   // ENTRIES
   logic [31:0] used;
+  logic [31:0] dead;                    // expired, result not yet sent
+  logic [31:0] held;                    // block complete, take to come
+  logic [31:0] waiting;
   logic [7:0]  tag [32];
+  logic [1:0]  code [32];
   logic        older [32][32];          // [i][j] for i < j: entry i arrived first
 
   function automatic logic arrived_first(int i, int j);
@@ -44,9 +52,11 @@ module desc_queue
   logic [31:0] match;
   logic [31:0] oldest;
 
+  assign waiting = used & ~dead & ~held;
+
   always_comb begin
     for (int i = 0; i < 32; i++)
-      match[i] = used[i] & (tag[i] == lookup_tag);
+      match[i] = waiting[i] & (tag[i] == lookup_tag);
   end
 
   always_comb begin
@@ -62,65 +72,43 @@ module desc_queue
 
   always_comb begin
     lookup_index = '0;
+    lookup_code  = '0;
     for (int i = 0; i < 32; i++)
-      if (oldest[i])
+      if (oldest[i]) begin
         lookup_index = lookup_index | 5'(i);
+        lookup_code  = lookup_code | code[i];
+      end
   end
 
   assign lookup_hit = lookup_valid & (|match);
 
-  // PAIRING READS
-  // The first lookup of a block also reads its descriptor without taking it,
-  // and the word is on take_desc two cycles later with take_ack low. Ingest
-  // needs the code early but must leave the descriptor waiting if the block
-  // is discarded. Both reads are granted a cycle ahead, so that desc_ready
-  // can be low in the cycle the SRAM spends on them.
+  // TAKES
+  // A take is granted a cycle ahead, so that desc_ready can be low in the
+  // cycle the SRAM spends on it.
   logic       take_busy;
   logic       take_start;
-  logic       peek_start;
-  logic       peek_done;
   logic       pair_read;
-  logic       pair_take;
-  logic       pair_live;                // taken entry still waiting
-  logic       ack_live;
-  logic       take_free;
   logic [4:0] pair_index;
   logic [4:0] ack_index;
 
-  assign take_busy  = (pair_read & pair_take) | take_ack;
+  assign take_busy  = pair_read | take_ack;
   assign take_start = take_req & ~take_busy;
-  assign peek_start = lookup_hit & ~peek_done & ~take_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_read <= 1'b0;
-      pair_take <= 1'b0;
       take_ack  <= 1'b0;
-      peek_done <= 1'b0;
     end else begin
-      pair_read <= take_start | peek_start;
-      pair_take <= take_start;
-      take_ack  <= pair_read & pair_take;
-      if (!lookup_valid)
-        peek_done <= 1'b0;
-      else if (peek_start)
-        peek_done <= 1'b1;
+      pair_read <= take_start;
+      take_ack  <= pair_read;
     end
   end
 
-  // A take can reach an entry that expired in the cycle before it. Such a
-  // take frees nothing, because the entry may already hold a new descriptor.
   always_ff @(posedge clk) begin
     if (take_start)
       pair_index <= take_index;
-    else if (peek_start)
-      pair_index <= lookup_index;
-    pair_live <= used[take_index];
     ack_index <= pair_index;
-    ack_live  <= pair_live;
   end
-
-  assign take_free = take_ack & ack_live;
 
   // FREE ENTRY
   logic        accept;
@@ -146,8 +134,13 @@ module desc_queue
   end
 
   // EXPIRY SCAN
+  // Only waiting entries are checked. An accept or a take that keeps the
+  // scan off the SRAM lowers desc_ready for the next cycle, so each entry is
+  // checked at least once every 160 cycles.
   logic [4:0]  scan_ptr;
+  logic        scan_want;
   logic        scan_issue;
+  logic        scan_wait;
   logic        scan_read;
   logic        scan_check;
   logic [4:0]  scan_index;
@@ -157,11 +150,13 @@ module desc_queue
   logic        expire;
   logic [15:0] scan_margin;
 
-  assign scan_issue = used[scan_ptr] & ~pair_read & ~accept & ~scan_read & ~scan_check & ~exp_valid;
+  assign scan_want  = waiting[scan_ptr] & ~scan_read & ~scan_check;
+  assign scan_issue = scan_want & ~pair_read & ~accept;
+  assign scan_wait  = scan_want & (pair_read | accept);
 
   assign scan_margin    = scan_deadline - now;
   assign scan_passed    = scan_margin[15];
-  assign scan_protected = take_req & (take_index == scan_index);
+  assign scan_protected = held[scan_index] | (hold_valid & (hold_index == scan_index));
   assign expire         = scan_check & scan_passed & ~scan_protected;
 
   // SRAM
@@ -197,13 +192,15 @@ module desc_queue
   // ENTRY UPDATE
   logic [31:0] freed;
   logic [31:0] used_next;
+  logic        exp_pop;
+  logic [4:0]  exp_index;
 
   always_comb begin
     freed = '0;
-    if (take_free)
+    if (take_ack)
       freed[ack_index] = 1'b1;
-    if (expire)
-      freed[scan_index] = 1'b1;
+    if (exp_pop)
+      freed[exp_index] = 1'b1;
     used_next = used & ~freed;
     if (accept)
       used_next[free_index] = 1'b1;
@@ -212,15 +209,27 @@ module desc_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used       <= '0;
+      dead       <= '0;
+      held       <= '0;
       desc_ready <= 1'b0;
     end else begin
-      used       <= used_next;
-      desc_ready <= ~(&used_next) & ~(take_start | peek_start);
+      used <= used_next;
+      for (int i = 0; i < 32; i++) begin
+        if (freed[i])
+          dead[i] <= 1'b0;
+        else if (expire && scan_index == 5'(i))
+          dead[i] <= 1'b1;
+        if (freed[i])
+          held[i] <= 1'b0;
+        else if (hold_valid && hold_index == 5'(i))
+          held[i] <= 1'b1;
+      end
+      desc_ready <= ~(&used_next) & ~take_start & ~scan_wait;
     end
   end
 
-  // TAG AND AGE BANKS
-  // Tags and ages have no reset and load in reset cycles. This is harmless
+  // TAG, CODE AND AGE BANKS
+  // Tags, codes and ages have no reset and load in reset cycles. This is harmless
   // because only used entries are read. The tag gates take the one-hot free
   // entry, which is a shorter path than a compare with free_index.
   logic [31:0] tag_load;
@@ -229,6 +238,7 @@ module desc_queue
 
   for (genvar i = 0; i < 32; i++) begin : g_tag
     logic [7:0] tag_q;                  // per entry, as the simulator flags an array written under several clocks
+    logic [1:0] code_q;
 
     assign tag_load[i] = accept & free_first[i];
 
@@ -240,10 +250,12 @@ module desc_queue
     );
 
     always_ff @(posedge tag_clk[i]) begin
-      tag_q <= desc_data[7:0];
+      tag_q  <= desc_data[7:0];
+      code_q <= desc_data[9:8];
     end
 
-    assign tag[i] = tag_q;
+    assign tag[i]  = tag_q;
+    assign code[i] = code_q;
   end
 
   clock_gate u_age_gate (
@@ -265,19 +277,18 @@ module desc_queue
   end
 
   // SCAN PIPELINE
-  // One entry is in the pipeline at a time. A stage is cancelled when a take
-  // frees its entry, because the entry can be written again before its old
-  // deadline would be checked.
+  // One entry is in the pipeline at a time. Only a take or a sent result
+  // frees an entry, and neither reaches an entry that the scan has issued.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_ptr   <= '0;
       scan_read  <= 1'b0;
       scan_check <= 1'b0;
     end else begin
-      if (scan_issue || !used[scan_ptr])
+      if (scan_issue || !waiting[scan_ptr])
         scan_ptr <= scan_ptr + 5'd1;
-      scan_read  <= scan_issue & ~(take_free & (ack_index == scan_ptr));
-      scan_check <= scan_read & ~(take_free & (ack_index == scan_index));
+      scan_read  <= scan_issue;
+      scan_check <= scan_read;
     end
   end
 
@@ -301,35 +312,50 @@ module desc_queue
     scan_deadline <= sram_rdata[45:30];
   end
 
-  // EXPIRED RESULT
-  logic [7:0] exp_tag;
-  logic       exp_clk;
+  // EXPIRED RESULTS
+  // An expired entry stops pairing at once and keeps its tag until its
+  // result leaves, in the order of expiry, so the scan goes on while the
+  // result port is stalled.
+  logic [4:0] exp_order [32];
+  logic [4:0] exp_head;
+  logic [4:0] exp_tail;
+  logic [5:0] exp_count;
+
+  assign exp_valid = exp_count != 6'd0;
+  assign exp_pop   = exp_valid & exp_ready;
+  assign exp_index = exp_order[exp_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exp_valid  <= 1'b0;
+      exp_head   <= '0;
+      exp_tail   <= '0;
+      exp_count  <= '0;
       ev_expired <= 1'b0;
     end else begin
       if (expire)
-        exp_valid <= 1'b1;
-      else if (exp_ready)
-        exp_valid <= 1'b0;
+        exp_tail <= exp_tail + 5'd1;
+      if (exp_pop)
+        exp_head <= exp_head + 5'd1;
+      exp_count  <= exp_count + 6'(expire) - 6'(exp_pop);
       ev_expired <= expire;
     end
   end
 
-  clock_gate u_exp_gate (
+  // loaded in reset as well, but read only behind exp_valid
+  logic order_clk;
+
+  clock_gate u_order_gate (
     .clk         (clk),
     .enable      (expire | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (exp_clk)
+    .gated_clk   (order_clk)
   );
 
-  // loaded in reset as well, but read only behind exp_valid
-  always_ff @(posedge exp_clk) begin
-    exp_tag <= tag[scan_index];
+  always_ff @(posedge order_clk) begin
+    exp_order[exp_tail] <= scan_index;
+    expired_index       <= scan_index;
   end
 
-  assign exp_result = '{metric: '0, status: ST_EXPIRED, tag: exp_tag, payload: '0};
+  assign exp_result = '{metric: '0, status: ST_EXPIRED, tag: tag[exp_index], payload: '0};
 
 endmodule

@@ -19,6 +19,11 @@ module ingest
   output logic [7:0]   lookup_tag,
   input  logic         lookup_hit,
   input  logic [4:0]   lookup_index,
+  input  logic [1:0]   lookup_code,
+  output logic         hold_valid,
+  output logic [4:0]   hold_index,
+  input  logic         expired_valid,
+  input  logic [4:0]   expired_index,
   output logic         take_req,
   output logic [4:0]   take_index,
   input  logic         take_ack,
@@ -54,9 +59,16 @@ module ingest
     logic [127:0] data;
   } beat_t;
 
+  typedef struct packed {
+    logic       hit;
+    logic       lost;                   // descriptor expired while the block arrived
+    logic       open;                   // block still arriving at the port
+    logic [1:0] code;
+    logic [4:0] index;
+  } pairing_t;
+
   typedef enum logic [1:0] {
     IDLE,
-    LOOKUP,
     RECEIVE,
     TAKE
   } state_e;
@@ -100,15 +112,152 @@ module ingest
       spare <= incoming;
   end
 
+  // PAIRING AT THE PORT
+  // A block is paired, or found without a descriptor, in the cycle after its
+  // first beat is taken, and its descriptor is held from the cycle after its
+  // last beat. The discards are decided here as well, so STATUS does not wait
+  // for the beat buffer.
+  logic       port_taken;
+  logic       port_first;
+  logic       port_last;
+  logic [7:0] port_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_taken <= 1'b0;
+      port_first <= 1'b0;
+      port_last  <= 1'b0;
+    end else begin
+      port_taken <= accept;
+      port_first <= accept & llr_first;
+      port_last  <= accept & llr_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_tag <= llr_tag;
+  end
+
+  function automatic logic [4:0] last_beat_of(logic [1:0] code);
+    case (code)
+      CODE_128: return 5'd7;
+      CODE_256: return 5'd15;
+      default:  return 5'd31;
+    endcase
+  endfunction
+
+  logic       arriving_open;            // a paired block is at the port
+  logic       arriving_expired;
+  logic [1:0] arriving_code;
+  logic [4:0] arriving_index;
+  logic [4:0] arriving_beat;            // number of the next beat
+  logic       arriving_lost;
+  logic       arriving_end;
+  logic       arriving_done;
+  logic       arriving_bad;
+  logic       new_block;
+  logic       closing;
+
+  assign new_block     = port_first;
+  assign arriving_lost = arriving_expired | (expired_valid & (expired_index == arriving_index));
+  assign arriving_end  = port_taken & ~port_first & arriving_open & (arriving_beat == last_beat_of(arriving_code));
+  assign arriving_done = arriving_end & port_last & ~arriving_lost;
+  assign closing       = port_first | (port_taken & (port_last | arriving_end));
+
+  // restart, early or missing llr_last, or a block of one beat
+  assign arriving_bad = (arriving_open & ~arriving_lost & ~arriving_done & closing) |
+                        (new_block & lookup_hit & port_last);
+
+  assign lookup_valid = new_block;
+  assign lookup_tag   = port_tag;
+  assign hold_valid   = arriving_done;
+  assign hold_index   = arriving_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving_open <= 1'b0;
+      ev_discarded  <= 1'b0;
+    end else begin
+      ev_discarded <= arriving_bad | (new_block & ~lookup_hit);
+      if (new_block)
+        arriving_open <= lookup_hit & ~port_last;
+      else if (closing)
+        arriving_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_block) begin
+      arriving_expired <= 1'b0;
+      arriving_code    <= lookup_code;
+      arriving_index   <= lookup_index;
+      arriving_beat    <= 5'd1;
+    end else begin
+      arriving_expired <= arriving_lost;
+      if (port_taken)
+        arriving_beat <= arriving_beat + 5'd1;
+    end
+  end
+
+  // PAIRINGS WAITING FOR THE BEAT BUFFER
+  // One pairing for each first beat in the buffer, and one for the block
+  // being written. A pairing stays open to expiries until its block is whole.
+  pairing_t   pending [2];
+  logic [1:0] pending_valid;
+  logic       pending_push;
+  logic       pending_pop;
+  logic       pending_head;
+  logic       pending_tail;
+  pairing_t   current;
+  pairing_t   next;
+
+  assign pending_push = new_block;
+  assign next         = pending[pending_head];
+
+  function automatic pairing_t watched(pairing_t entry, logic expired, logic [4:0] index, logic close);
+    pairing_t result;
+    result = entry;
+    if (entry.open && expired && index == entry.index)
+      result.lost = 1'b1;
+    if (close)
+      result.open = 1'b0;
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+      pending_head  <= 1'b0;
+      pending_tail  <= 1'b0;
+    end else begin
+      if (pending_push)
+        pending_tail <= ~pending_tail;
+      if (pending_pop)
+        pending_head <= ~pending_head;
+      for (int i = 0; i < 2; i++) begin
+        if (pending_push && pending_tail == 1'(i))
+          pending_valid[i] <= 1'b1;
+        else if (pending_pop && pending_head == 1'(i))
+          pending_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (pending_push && pending_tail == 1'(i))
+        pending[i] <= '{hit: lookup_hit, lost: 1'b0, open: lookup_hit & ~port_last,
+                        code: lookup_code, index: lookup_index};
+      else
+        pending[i] <= watched(pending[i], expired_valid, expired_index, closing);
+    end
+  end
+
   // BLOCK STATE
   state_e     state;
   logic [3:0] slot;
   logic [7:0] tag;
-  logic [4:0] index;
   logic [4:0] count;                    // beat number within the block
-  logic [1:0] code;
-  logic [1:0] code_pending;
-  logic       lost;                     // descriptor expired during the block
   logic [4:0] last_beat;
   logic [4:0] half_beats;
 
@@ -127,23 +276,22 @@ module ingest
   end
 
   // READY QUEUE
-  cand_t      queue [4];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  // Sixteen entries, one for each slot, so a block never waits for room.
+  cand_t      queue [16];
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [4:0] queue_count;
   logic       queue_push;
   logic       queue_pop;
 
-  assign start_valid = queue_count != 3'd0;
+  assign start_valid = queue_count != 5'd0;
   assign start_cand  = queue[queue_head];
   assign queue_pop   = start_valid & start_ready;
-  assign queue_push  = (state == TAKE) & take_ack & ~lost;
+  assign queue_push  = (state == TAKE) & take_ack & ~current.lost;
 
   // BLOCK CHECKS
-  // The code comes back from the descriptor SRAM while beat 1 is handled.
-  // Beats 0 and 1 do not need it, because every code has at least eight beats.
   always_comb begin
-    case (code)
+    case (current.code)
       CODE_128: begin
         last_beat  = 5'd7;
         half_beats = 5'd4;
@@ -162,7 +310,7 @@ module ingest
   logic restart;
   logic early_last;
   logic missing_last;
-  logic discard;
+  logic bad;
   logic second_half;
 
   assign restart      = head.first & (count != 5'd0);
@@ -171,11 +319,16 @@ module ingest
   assign second_half  = count >= half_beats;
 
   // BEAT HANDLING
+  logic start;
   logic receive;
   logic write_ok;
+  logic abandon;
 
-  assign receive  = (state == RECEIVE) & head_valid & ~lost;
-  assign write_ok = ~restart & ~early_last & ~missing_last & (~head.last | (queue_count != 3'd4));
+  assign start    = (state == IDLE) & head_valid & head.first & pending_valid[pending_head] &
+                    next.hit & ~next.lost & slot_free;
+  assign receive  = (state == RECEIVE) & head_valid & ~current.lost;
+  assign write_ok = ~restart & ~early_last & ~missing_last;
+  assign abandon  = current.lost & ((state == RECEIVE) | (state == TAKE));
 
   assign cb_wr_req  = receive & write_ok;
   assign cb_wr_sram = second_half;
@@ -192,100 +345,80 @@ module ingest
     end
   end
 
+  // A first beat without a descriptor, or whose descriptor expired before a
+  // slot was free, is dropped with the rest of its block.
   always_comb begin
-    consume = 1'b0;
-    discard = 1'b0;
+    consume     = 1'b0;
+    bad         = 1'b0;
+    pending_pop = 1'b0;
     case (state)
       IDLE:
-        consume = head_valid & ~head.first;
-      LOOKUP: begin
-        consume = ~lookup_hit;
-        discard = ~lookup_hit;
-      end
+        if (head_valid && !head.first)
+          consume = 1'b1;
+        else if (head_valid && pending_valid[pending_head] && (!next.hit || next.lost)) begin
+          consume     = 1'b1;
+          pending_pop = 1'b1;
+        end else
+          pending_pop = start;
       RECEIVE: begin
-        discard = receive & (restart | early_last | missing_last);
+        bad     = receive & (restart | early_last | missing_last);
         consume = receive & ((~restart & (early_last | missing_last)) | (cb_wr_req & cb_wr_gnt));
       end
       default: ;
     endcase
   end
 
-  // PAIRING
-  // The lookup stays on for the whole block. Once it no longer finds the
-  // paired entry, the descriptor has expired with its own result, and the
-  // block is dropped without a second one. The entry can be written again a
-  // cycle after it expires, so no take is started once the loss is seen.
-  logic paired;
-  logic abandon;
-
-  assign lookup_valid = state != IDLE;
-  assign lookup_tag   = (state == LOOKUP) ? head.tag : tag;
-  assign take_req     = (state == TAKE) & ~lost;
-  assign take_index   = index;
-  assign paired       = lookup_hit & (lookup_index == index);
-  assign abandon      = lost & ((state == RECEIVE) | (state == TAKE));
-
-  always_ff @(posedge clk) begin
-    if (state == LOOKUP)
-      lost <= 1'b0;
-    else if (lookup_valid && !paired)
-      lost <= 1'b1;
-  end
+  assign take_req   = (state == TAKE) & ~current.lost;
+  assign take_index = current.index;
 
   // STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      code_pending <= '0;
-      ev_discarded <= 1'b0;
+      state <= IDLE;
     end else begin
-      ev_discarded <= discard;
-      code_pending <= {code_pending[0], (state == LOOKUP) & lookup_hit};
       case (state)
         IDLE:
-          if (head_valid && head.first && slot_free)
-            state <= LOOKUP;
-        LOOKUP:
-          state <= lookup_hit ? RECEIVE : IDLE;
+          if (start)
+            state <= RECEIVE;
         RECEIVE:
-          if (discard || lost)
+          if (bad || abandon)
             state <= IDLE;
           else if (consume && head.last)
             state <= TAKE;
         default:
-          if (take_ack || lost)
+          if (take_ack || abandon)
             state <= IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == LOOKUP)
+    if (state == IDLE)
       count <= '0;
     else if (consume)
       count <= count + 5'd1;
-    if (code_pending[1])
-      code <= take_desc.code;
   end
 
   // PAIRED BLOCK
-  // The gate opens for the whole LOOKUP cycle and the hit is taken inside,
-  // because the hit comes late from the descriptor queue's tag match.
+  always_ff @(posedge clk) begin
+    if (start)
+      current <= watched(next, expired_valid, expired_index, closing);
+    else
+      current <= watched(current, expired_valid, expired_index, closing);
+  end
+
   logic pair_clk;
 
   clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      ((state == LOOKUP) | ~rst_n),
+    .enable      (start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    if (lookup_hit) begin
-      slot  <= free_slot;
-      tag   <= head.tag;
-      index <= lookup_index;
-    end
+    slot <= free_slot;
+    tag  <= head.tag;
   end
 
   // SLOT MASK
@@ -294,9 +427,9 @@ module ingest
       slot_busy <= '0;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if ((state == LOOKUP) && lookup_hit && (free_slot == 4'(i)))
+        if (start && (free_slot == 4'(i)))
           slot_busy[i] <= 1'b1;
-        else if (((abandon || (discard && (state == RECEIVE))) && (slot == 4'(i))) ||
+        else if (((abandon || bad) && (slot == 4'(i))) ||
                  (pre_free_valid && (pre_free_slot == 4'(i))) ||
                  (sched_free_valid && (sched_free_slot == 4'(i))) ||
                  (dec_free_valid && (dec_free_slot == 4'(i))))
@@ -313,21 +446,21 @@ module ingest
       queue_count <= '0;
     end else begin
       if (queue_push)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 4'd1;
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+        queue_head <= queue_head + 4'd1;
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
     end
   end
 
   // QUEUE ENTRIES
-  for (genvar i = 0; i < 4; i++) begin : g_queue
+  for (genvar i = 0; i < 16; i++) begin : g_queue
     logic  entry_clk;
     cand_t entry;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((queue_push & (queue_tail == 2'(i))) | ~rst_n),
+      .enable      ((queue_push & (queue_tail == 4'(i))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

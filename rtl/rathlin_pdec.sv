@@ -160,6 +160,10 @@ module rathlin_pdec
   logic [7:0]  lookup_tag;
   logic        lookup_hit;
   logic [4:0]  lookup_index;
+  logic [1:0]  lookup_code;
+  logic        hold_valid;
+  logic [4:0]  hold_index;
+  logic [4:0]  expired_index;
   logic        take_req;
   logic [4:0]  take_index;
   logic        take_ack;
@@ -180,6 +184,9 @@ module rathlin_pdec
     .lookup_tag   (lookup_tag),
     .lookup_hit   (lookup_hit),
     .lookup_index (lookup_index),
+    .lookup_code  (lookup_code),
+    .hold_valid   (hold_valid),
+    .hold_index   (hold_index),
     .take_req     (take_req),
     .take_index   (take_index),
     .take_ack     (take_ack),
@@ -187,7 +194,8 @@ module rathlin_pdec
     .exp_valid    (exp_valid),
     .exp_ready    (exp_ready),
     .exp_result   (exp_result),
-    .ev_expired   (ev_desc_expired)
+    .ev_expired   (ev_desc_expired),
+    .expired_index(expired_index)
   );
 
   assign desc_ready = desc_ready_q & core_open;
@@ -224,6 +232,11 @@ module rathlin_pdec
     .lookup_tag       (lookup_tag),
     .lookup_hit       (lookup_hit),
     .lookup_index     (lookup_index),
+    .lookup_code      (lookup_code),
+    .hold_valid       (hold_valid),
+    .hold_index       (hold_index),
+    .expired_valid    (ev_desc_expired),
+    .expired_index    (expired_index),
     .take_req         (take_req),
     .take_index       (take_index),
     .take_ack         (take_ack),
