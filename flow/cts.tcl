@@ -39,11 +39,12 @@ foreach macro [fakeram_instances] {
 # almost three times what the tree will see on M4 to M7.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# BUFx4 is kept to the leaves. In the trunk it took 56 ps a stage and pushed
-# the insertion delay at the slow corner past 300 ps.
+# Small buffers are kept out of the trunk, where a BUFx4 took 56 ps a stage.
+# The leaves are BUFx6f: with BUFx4 there the tree of 16,184 sinks needed one
+# level more and its latest pins came at 315 ps at the slow corner.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_buffer BUFx4_ASAP7_75t_SL -max_skew 40 -no_inverters
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_SL -max_skew 40 -no_inverters
 
 # SRAM GATES ON THE LEAVES
 # Each SRAM gate takes the place of a leaf buffer: it is fed from the net that
