@@ -72,10 +72,10 @@
       "+test=r2_crc_table",
       "+test=noise+wide_metric+frozen_chunk+slot_penalty",
       "+test=deadline",
-      "+test=backpressure+expiry_backpressure",
-      "+test=r5_core_reset+r6_reset_ack",
-      "+test=r6_reg_crossing+tag_reuse_deep",
-      "+test=r8_reset_ports+bypass_reset",
+      "+test=backpressure+expiry_backpressure+expiry_while_results_wait",
+      "+test=r5_core_reset+r6_reset_ack+complete_block_not_expired",
+      "+test=r6_reg_crossing+tag_reuse_deep+pair_at_first_beat+orphan_before_descriptor",
+      "+test=r8_reset_ports+bypass_reset+sixteen_slots",
       "+test=discard+orphan_blocks+discard_alone",
       "+test=workload",
       "+test=metric_stop+metric_pairs+metric_clear+metric_off"

@@ -206,6 +206,9 @@ module rathlin_pdec_tb;
   bit         desc_accepted [int];
   int         serial_counter = 0;
   int         tag_busy [256];
+  logic [15:0] block_end_units [int];  // time unit of each descriptor's last beat
+  longint     done_cycle [int];        // cycle of each descriptor's result
+  int         done_status [int];
 
   // INGEST AS SEEN AT THE PORTS
   bit         block_open   = 1'b0;
@@ -339,6 +342,10 @@ module rathlin_pdec_tb;
     latest  = now_units() + 16'd1;
 
     if (status == ST_EXPIRED) begin
+      // one unit of slack covers the bench's time base against the design's
+      if (block_end_units.exists(entry.serial) && !passed(entry.deadline, block_end_units[entry.serial] + 16'd1))
+        return $sformatf("EXPIRED, but its block was complete at time %0d, before deadline %0d passed",
+                         block_end_units[entry.serial], entry.deadline);
       if (!(entry.allow & ALLOW_EXPIRED))
         return "the descriptor was not expected to expire";
       if (!passed(entry.deadline, latest))
@@ -364,6 +371,8 @@ module rathlin_pdec_tb;
       return "";
     end
 
+    if (entry.allow == ALLOW_EXPIRED)
+      return $sformatf("%s where the descriptor should have expired", status_name(status));
     if (!(entry.allow & ALLOW_CASE))
       return $sformatf("%s where the candidate should have been dropped", status_name(status));
     if (status != expected.status)
@@ -440,6 +449,8 @@ module rathlin_pdec_tb;
 
     if (status == ST_DECODED && cases[records[chosen].case_index].transmitted)
       decoded_transmitted++;
+    done_cycle[chosen]  = core_cycle;
+    done_status[chosen] = status;
     close_record(chosen, DESC_DONE);
   endfunction
 
@@ -475,8 +486,10 @@ module rathlin_pdec_tb;
   longint block_end_at [int];                  // cycle of each descriptor's last beat
 
   function automatic void note_block_end(int serial);
-    if (serial >= 0)
-      block_end_at[serial] = core_cycle;
+    if (serial >= 0) begin
+      block_end_at[serial]    = core_cycle;
+      block_end_units[serial] = now_units();
+    end
   endfunction
 
   function automatic bit beats_left(int serial);
@@ -2929,6 +2942,285 @@ module rathlin_pdec_tb;
                      taken, BURST, what));
   endtask
 
+  // INGEST AND DESCRIPTOR QUEUE
+  // Five N = 512 survivors go back to back, so that one is in the pre-decoder and four
+  // wait for it while the N = 128 blocks that follow arrive. Both decoders are then busy
+  // for thousands of cycles, so every later block waits in its slot.
+  localparam int LEAD_BLOCKS = 5;
+  localparam int HELD_AHEAD  = 11;      // units to a deadline about 150 cycles after the block of X
+  localparam int LATE_AHEAD  = 12;      // about 150 cycles after the first beat of Y
+  localparam int LONG_STALL  = 100;     // cycles, beyond any wait for candidate buffer reads
+
+  task automatic send_lead_blocks(int leads [$]);
+    int serial;
+    int waited;
+
+    for (int i = 0; i < LEAD_BLOCKS; i++)
+      serial = send_case(leads[i % leads.size()]);
+    waited = 0;
+    while (!(block_open && block_serial == serial) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!(block_open && block_serial == serial))
+      fail("the last N = 512 block never started");
+  endtask
+
+  function automatic void collect_survivors(int n, ref int found [$]);
+    for (int skip = 0; find_survivor(n, skip) >= 0; skip++)
+      found.push_back(find_survivor(n, skip));
+  endfunction
+
+  // K = 164 first, so that the first lead has one of the longest pre-decodes
+  function automatic void collect_leads(ref int found [$]);
+    int others [$];
+    collect_survivors(512, others);
+    foreach (others[i])
+      if (cases[others[i]].k == 164)
+        found.push_back(others[i]);
+    foreach (others[i])
+      if (cases[others[i]].k != 164)
+        found.push_back(others[i]);
+  endfunction
+
+  // BLOCK TAKEN WHOLE BEFORE ITS DEADLINE
+  // X's deadline passes about 150 cycles after its last beat, while X waits behind the
+  // survivors, and Y's first beat follows X's last. X was complete in time, so it must be
+  // pre-decoded and must never come back EXPIRED.
+  task automatic test_complete_block_not_expired();
+    int leads [$];
+    int held_case;
+    int follow_case;
+    int held;
+
+    load_group("basic");
+    load_group("noise");
+    collect_leads(leads);
+    held_case   = find_case(128, ST_STOPPED);
+    follow_case = find_survivor(128);
+    if (leads.size() == 0 || held_case < 0 || follow_case < 0) begin
+      fail("no N = 512 survivor, N = 128 STOPPED case or N = 128 survivor");
+      return;
+    end
+    start_up();
+    load_tables({leads, held_case, follow_case});
+
+    send_lead_blocks(leads);
+    held = send_case(held_case, ALLOW_CASE | ALLOW_DROPPED, HELD_AHEAD);
+    void'(send_case(follow_case));
+    wait_results();
+
+    if (!block_end_units.exists(held) || passed(records[held].deadline, block_end_units[held] + 16'd2))
+      fail("X's block was not complete well before its deadline, so the case was not driven");
+    else if (done_cycle.exists(held))
+      info($sformatf("X: block complete at time %0d, deadline %0d, %s %0d cycles after the block",
+                     block_end_units[held], records[held].deadline, status_name(done_status[held]),
+                     done_cycle[held] - block_end_at[held]));
+    expect_status(3'b000, "STATUS after a block taken whole before its deadline");
+  endtask
+
+  // SIXTEEN SLOTS
+  // Twenty N = 128 survivors go back to back with nothing in flight. The full decoder frees
+  // no slot before the sixteenth block, so llr_ready may fall for long only after that.
+  task automatic test_sixteen_slots();
+    int survivors [$];
+    int serials [$];
+    int low;
+    int longest;
+    int ended;
+    int waited;
+
+    load_group("basic");
+    collect_survivors(128, survivors);
+    if (survivors.size() == 0) begin
+      fail("no N = 128 survivor");
+      return;
+    end
+    start_up();
+    load_tables(survivors);
+
+    for (int i = 0; i < 20; i++)
+      serials.push_back(send_case(survivors[i % survivors.size()]));
+    low     = 0;
+    longest = 0;
+    ended   = -1;
+    waited  = 0;
+    while (!drained() && waited < 60000) begin
+      @(posedge clk_core);
+      waited++;
+      low     = llr_valid && llr_ready !== 1'b1 ? low + 1 : 0;
+      longest = low > longest ? low : longest;
+      if (low == LONG_STALL + 1 && ended < 0) begin
+        ended = 0;
+        foreach (serials[i])
+          if (block_end_at.exists(serials[i]))
+            ended++;
+      end
+    end
+    info($sformatf("llr_ready was low for up to %0d cycles with a beat waiting", longest));
+    if (ended >= 0)
+      info($sformatf("the first stall beyond %0d cycles came after %0d whole blocks", LONG_STALL, ended));
+    if (ended >= 0 && ended < 16)
+      fail($sformatf("llr_ready stayed low for more than %0d cycles after %0d whole blocks, with %0d slots free",
+                     LONG_STALL, ended, 16 - ended));
+    wait_results();
+    expect_status(3'b000, "STATUS after twenty survivors");
+  endtask
+
+  // PAIRING AT THE FIRST BEAT
+  // Y's first beat follows X's last, and Y's deadline passes about 150 cycles later. Y's
+  // descriptor waits when that beat is taken, so no block is discarded. Y may expire only
+  // if its block was still arriving at the deadline.
+  task automatic test_pair_at_first_beat();
+    int         leads [$];
+    int         early_case;
+    int         late_case;
+    int         late;
+    logic [2:0] expected;
+
+    load_group("basic");
+    load_group("noise");
+    collect_leads(leads);
+    early_case = find_survivor(128);
+    late_case  = find_case(128, ST_STOPPED);
+    if (leads.size() == 0 || early_case < 0 || late_case < 0) begin
+      fail("no N = 512 survivor, N = 128 survivor or N = 128 STOPPED case");
+      return;
+    end
+    start_up();
+    load_tables({leads, early_case, late_case});
+    reg_write(REG_STATUS, 32'd7);
+
+    send_lead_blocks(leads);
+    void'(send_case(early_case));
+    late = send_case(late_case, ALLOW_CASE | ALLOW_DROPPED | ALLOW_EXPIRED, LATE_AHEAD);
+    wait_results();
+
+    if (!done_cycle.exists(late)) begin
+      fail("Y has no result");
+      return;
+    end
+    info($sformatf("Y: deadline %0d, block complete at time %0d, %s", records[late].deadline,
+                   block_end_units[late], status_name(done_status[late])));
+    expected = done_status[late] == ST_EXPIRED ? 3'b010 : 3'b000;
+    expect_status(expected, "STATUS after a block whose descriptor waited at its first beat");
+  endtask
+
+  // BLOCK BEFORE ITS DESCRIPTOR
+  // Sixteen N = 512 survivors take every slot. The first beat of a block with random LLRs
+  // and a tag that no descriptor has follows. A descriptor with that tag is sent once the
+  // beat is taken, and the rest of the block only once the descriptor is accepted. That
+  // block must be discarded, and the descriptor must pair with its own block.
+  function automatic void queue_random_beats(logic [7:0] tag, int from_beat, int count);
+    for (int b = from_beat; b < from_beat + count; b++) begin
+      beat_item_t item;
+      item.first        = b == 0;
+      item.last         = b == 7;
+      item.tag          = tag;
+      item.data         = {$urandom, $urandom, $urandom, $urandom};
+      item.after_serial = -1;
+      beat_queue.push_back(item);
+    end
+  endfunction
+
+  task automatic test_orphan_before_descriptor();
+    int         leads [$];
+    int         own_case;
+    int         serial;
+    int         discarded;
+    int         results_before;
+    int         waited;
+    logic [7:0] tag;
+
+    load_group("basic");
+    collect_leads(leads);
+    own_case = find_case(128, ST_DECODED);
+    if (leads.size() == 0 || own_case < 0) begin
+      fail("no N = 512 survivor or N = 128 DECODED case");
+      return;
+    end
+    start_up();
+    load_tables({leads, own_case});
+
+    results_before = results_total;
+    for (int i = 0; i < 16; i++)
+      void'(send_case(leads[i % leads.size()]));
+    tag       = free_tag();
+    discarded = discards;
+    queue_random_beats(tag, 0, 1);
+    waited = 0;
+    while (discards == discarded && waited < 60000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (discards == discarded)
+      fail("the first beat of the block without a descriptor was never taken");
+    info($sformatf("first beat without a descriptor taken with %0d results back", results_total - results_before));
+
+    serial = queue_descriptor(own_case, tag, ALLOW_CASE, FAR_UNITS);
+    wait_accepted(serial);
+    queue_random_beats(tag, 1, 7);
+    queue_block(own_case, tag, serial);
+    wait_results();
+    expect_status(3'b001, "STATUS after a block sent ahead of its descriptor");
+  endtask
+
+  // EXPIRY WHILE RESULTS WAIT
+  // With res_ready low, 24 descriptors that have already expired fill the result path.
+  // X's deadline passes later, and its block comes 1,000 cycles after that, so X must
+  // expire and its block must be discarded.
+  task automatic test_expiry_while_results_wait();
+    int         filler;
+    int         late_cases [$];
+    int         stale [$];
+    int         late;
+    int         waited;
+    logic [7:0] tag;
+
+    load_group("basic");
+    load_group("noise");
+    filler = find_case(128);
+    late_cases.push_back(find_case(128, ST_STOPPED));
+    late_cases.push_back(find_survivor(128));
+    if (filler < 0 || late_cases[0] < 0 || late_cases[1] < 0) begin
+      fail("no N = 128 STOPPED case or survivor");
+      return;
+    end
+    start_up();
+    load_tables({filler, late_cases});
+
+    for (int round = 0; round < 2; round++) begin
+      res_hold_low = 1'b1;
+      stale.delete();
+      for (int i = 0; i < 24; i++)
+        stale.push_back(queue_descriptor(filler, free_tag(), ALLOW_EXPIRED, -20));
+      wait_accepted(stale[23]);
+      wait_cycles(3000);
+
+      tag  = free_tag();
+      late = queue_descriptor(late_cases[round], tag, ALLOW_EXPIRED, 20);
+      wait_accepted(late);
+      waited = 0;
+      while (!passed(records[late].deadline, now_units()) && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!passed(records[late].deadline, now_units()))
+        fail($sformatf("round %0d: X's deadline did not pass", round));
+      wait_cycles(1000);
+      queue_block(late_cases[round], tag, late);
+      wait_cycles(200);
+      res_hold_low = 1'b0;
+      wait_results();
+
+      if (!done_cycle.exists(late) || done_status[late] != ST_EXPIRED)
+        fail($sformatf("round %0d: X came back %s, not EXPIRED", round,
+                       done_cycle.exists(late) ? status_name(done_status[late]) : "without a matching result"));
+      expect_status(3'b011, $sformatf("STATUS after round %0d", round));
+      reg_write(REG_STATUS, 32'd3);
+    end
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [31:0] perf;
@@ -3070,6 +3362,11 @@ module rathlin_pdec_tb;
         "frozen_chunk":     test_frozen_chunk();
         "decode_times":     test_decode_times();
         "slot_penalty":     test_slot_penalty();
+        "complete_block_not_expired": test_complete_block_not_expired();
+        "sixteen_slots":    test_sixteen_slots();
+        "pair_at_first_beat": test_pair_at_first_beat();
+        "orphan_before_descriptor": test_orphan_before_descriptor();
+        "expiry_while_results_wait": test_expiry_while_results_wait();
         "workload":         test_workload();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
