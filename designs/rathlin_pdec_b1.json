@@ -73,10 +73,10 @@
       "+test=noise+wide_metric+frozen_chunk+slot_penalty",
       "+test=deadline",
       "+test=backpressure+expiry_backpressure+expiry_while_results_wait",
-      "+test=r5_core_reset+r6_reset_ack+complete_block_not_expired",
+      "+test=r5_core_reset+r6_reset_ack+complete_block_not_expired+stop_then_decode",
       "+test=r6_reg_crossing+tag_reuse_deep+pair_at_first_beat+orphan_before_descriptor",
-      "+test=r8_reset_ports+bypass_reset+sixteen_slots",
-      "+test=discard+orphan_blocks+discard_alone",
+      "+test=r8_reset_ports+bypass_reset+sixteen_slots+missing_last_long",
+      "+test=discard+orphan_blocks+discard_alone+age_order",
       "+test=workload",
       "+test=metric_stop+metric_pairs+metric_clear+metric_off"
     ]

@@ -3243,6 +3243,129 @@ module rathlin_pdec_tb;
     check_quiet_registers("after the workload");
   endtask
 
+  // BEAT 31 WITHOUT LLR_LAST
+  // Beat 31 of an N = 512 block closes the block whether llr_last is set or not, so the first
+  // beat that follows at once starts a new block. That block belongs to another descriptor
+  // and must give its result. The first descriptor keeps waiting and pairs with its own
+  // block when that is sent again.
+  task automatic test_missing_last_long();
+    int         long_case;
+    int         cut;
+    int         follower;
+    logic [7:0] tag;
+
+    load_group("basic");
+    long_case = find_case(512);
+    start_up();
+    load_tables({long_case});
+
+    tag      = free_tag();
+    cut      = queue_descriptor(long_case, tag, ALLOW_CASE, FAR_UNITS);
+    queue_beats(long_case, tag, cut, 0, 32, 1'b1, -1);
+    follower = send_case(long_case);
+    wait_results(20000);
+    if (records[follower].state != DESC_DONE)
+      fail("no result for the block that followed an N = 512 block without llr_last");
+    if (records[cut].state != DESC_WAITING)
+      fail($sformatf("the descriptor of the block without llr_last ended in state %0d, not waiting",
+                     records[cut].state));
+    expect_status(3'b001, "STATUS after an N = 512 block without llr_last");
+    reg_write(REG_STATUS, 32'd1);
+
+    queue_block(long_case, tag, cut);
+    wait_results(20000);
+    if (records[cut].state != DESC_DONE)
+      fail("no result for the block sent again after the one without llr_last");
+    expect_status(3'b000, "STATUS after the block sent again");
+  endtask
+
+  // OLDEST DESCRIPTOR FIRST
+  // The host rule leaves at most one waiting descriptor for a tag, so this test breaks it on
+  // purpose to see which of two waiting descriptors takes the block. The older one is in
+  // entry 1, and the newer one goes into entry 0 after a descriptor of another tag has left
+  // it, so the age of entry 0 must be set again on reuse. The tag-reuse check is passed over
+  // for the newer descriptor only.
+  localparam int AGE_UNITS = 600;      // older descriptor's deadline, long enough for both blocks
+
+  task automatic test_age_order();
+    int         long_case;
+    int         short_case;
+    int         lead;
+    int         older;
+    int         newer;
+    logic [7:0] lead_tag;
+    logic [7:0] tag;
+
+    load_group("basic");
+    long_case  = find_case(512);
+    short_case = find_case(128);
+    start_up();
+    load_tables({long_case, short_case});
+
+    // entries 0 and 1, then entry 0 freed
+    lead_tag = free_tag();
+    tag      = free_tag();
+    lead     = queue_descriptor(short_case, lead_tag, ALLOW_CASE, FAR_UNITS);
+    older    = queue_descriptor(long_case, tag, ALLOW_CASE, AGE_UNITS);
+    queue_block(short_case, lead_tag, lead);
+    wait_results(20000);
+    if (records[lead].state != DESC_DONE || records[older].state != DESC_WAITING)
+      fail($sformatf("descriptors %0d and %0d ended in states %0d and %0d before the tag was given again",
+                     lead, older, records[lead].state, records[older].state));
+
+    // second waiting descriptor with the same tag
+    tag_holder[tag] = -1;
+    newer = queue_descriptor(short_case, tag, ALLOW_CASE, FAR_UNITS);
+    wait_accepted(newer);
+    wait_cycles(4);
+    queue_block(long_case, tag, older);
+    queue_block(short_case, tag, newer);
+    wait_results(20000);
+    if (records[older].state != DESC_DONE || records[newer].state != DESC_DONE)
+      fail($sformatf("older descriptor %0d and newer %0d with one tag ended in states %0d and %0d",
+                     older, newer, records[older].state, records[newer].state));
+    expect_status(3'b000, "STATUS after two waiting descriptors with one tag");
+  endtask
+
+  // A START RIGHT AFTER A STOP
+  // A candidate that stops at a parity step leaves the CRC row reader partway through the
+  // table, often in a run of rows that its K skips. The next candidate must still begin with
+  // its own preset row. Each stopped case is followed by a decodable one, first with the
+  // second block queued behind the stop and then after the stop's result. STOP_THRESHOLD
+  // keeps its reset value, so B1 must give the base outcomes.
+  task automatic test_stop_then_decode();
+    int stopped [$];
+    int decoded [$];
+    int next;
+
+    load_group("predecoder");
+    load_group("noise");
+    load_group("basic");
+    foreach (cases[i])
+      if (cases[i].status == ST_STOPPED && cases[i].k <= 100)
+        stopped.push_back(i);
+      else if (cases[i].status == ST_DECODED && cases[i].n == 128 && cases[i].group == "basic")
+        decoded.push_back(i);
+    if (stopped.size() < 4 || decoded.size() == 0)
+      fail($sformatf("%0d stopped cases with K up to 100 and %0d N = 128 decodes", stopped.size(), decoded.size()));
+    start_up();
+    reg_expect(REG_STOP_THRESHOLD, STOP_THRESHOLD_RESET, '1, "STOP_THRESHOLD after power-up");
+    load_tables();
+
+    next = 0;
+    foreach (stopped[i]) begin
+      void'(send_case(stopped[i]));
+      void'(send_case(decoded[next++ % decoded.size()]));
+      wait_results();
+      void'(send_case(stopped[i]));
+      wait_results();
+      void'(send_case(decoded[next++ % decoded.size()]));
+      wait_results();
+    end
+    expect_status(3'b000, "STATUS after the stops and decodes");
+    check_quiet_registers("after the stops and decodes");
+  endtask
+
 
   // WATCHDOG
   initial begin
@@ -3368,6 +3491,9 @@ module rathlin_pdec_tb;
         "orphan_before_descriptor": test_orphan_before_descriptor();
         "expiry_while_results_wait": test_expiry_while_results_wait();
         "workload":         test_workload();
+        "missing_last_long": test_missing_last_long();
+        "age_order":        test_age_order();
+        "stop_then_decode": test_stop_then_decode();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
 
