@@ -302,11 +302,11 @@ its own.
 Size and power
 --------------
 
-The requirements estimate about 50,000 standard cells. Synthesis of the RTL
-of release 1.1 (``make synth``, ``DEC_PES`` = 8, registers kept) gives
-91,544 cells, before scan, spares, clock tree and hold buffers. The frozen
-RTL of release 1.0 gave 95,512, and the difference is the enable
-multiplexers that the register bank gates replaced:
+The requirements estimate about 50,000 standard cells. Synthesis of the
+present RTL (``make synth``, ``DEC_PES`` = 8, registers kept) gives 94,449
+cells, before scan, spares, clock tree and hold buffers. Release 1.1's RTL
+gave 91,544 and release 1.0's 95,512. Most of the growth since release 1.1
+is ingest's ready queue, which now has an entry for each of the 16 slots:
 
 .. list-table::
    :header-rows: 1
@@ -316,46 +316,46 @@ multiplexers that the register bank gates replaced:
      - Cells
      - Area (um2)
    * - full decoder and traceback
-     - 56,611
-     - 15,882
+     - 56,637
+     - 15,879
    * - pre-decoder
-     - 20,714
-     - 5,990
+     - 21,736
+     - 6,090
    * - scheduler
-     - 3,751
+     - 3,744
      - 661
-   * - top-level glue
-     - 2,774
-     - 213
-   * - descriptor queue
-     - 2,254
-     - 459
    * - ingest
-     - 1,417
-     - 248
+     - 3,280
+     - 609
+   * - descriptor queue
+     - 2,960
+     - 569
+   * - top-level glue
+     - 1,910
+     - 107
    * - registers
-     - 1,263
+     - 1,250
      - 223
-   * - candidate buffer
-     - 1,129
-     - 2,972
    * - output unit
-     - 1,014
-     - 159
+     - 1,160
+     - 179
+   * - candidate buffer
+     - 1,146
+     - 2,973
    * - tables
-     - 362
+     - 374
      - 1,884
    * - register port
-     - 201
+     - 198
      - 37
    * - reset synchronizers
      - 54
      - 8
    * - total
-     - 91,544
-     - 28,737
+     - 94,449
+     - 29,218
 
-The two decoders hold 84% of the cells. The full decoder keeps eight paths
+The two decoders hold 83% of the cells. The full decoder keeps eight paths
 of 16-bit metrics, ranks 16 children to 8 survivors at every information
 bit, and moves LLRs between eight paths through a crossbar, and the
 pre-decoder does the same for two paths with 16 PEs each. These widths and
@@ -376,33 +376,43 @@ That report is the reason for the only RTL change after the freeze that
 did not come from a failing check: the SRAM and register bank gates
 described under clocks, resets and modes. The layout of release 1.1 draws
 32.67 mW against the goal of 46.0 in the base's release run on ``a446009``
-(``runs/release_1_1.rst``; the trials are in ``runs/power_gates.rst``):
+(``runs/release_1_1.rst``; the trials are in ``runs/power_gates.rst``). The
+repaired ingest and descriptor queue, with their larger clock tree, draw
+32.90 mW in the base's whole run on the layout of ``01ef8b1``
+(``runs/ingest_pairing.rst``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Share (mW)
      - Release 1.0
      - Release 1.1
+     - ``01ef8b1``
    * - fixed macro figures of the limits
+     - 14.80
      - 14.80
      - 14.80
    * - SRAM clock pins, other pins and leakage
      - 23.84
      - 4.25
+     - 4.18
    * - flops
      - 9.43
      - 6.62
+     - 6.76
    * - clock tree buffers and clock gates
      - 5.51
      - 4.03
+     - 4.28
    * - combinational cells
      - 2.88
      - 2.97
+     - 2.89
    * - total
      - 56.47
      - 32.67
+     - 32.90
 
 Memories
 --------

@@ -419,3 +419,43 @@ What they show:
   job, not those that ingest and the descriptor port give, and the trace
   was not turned into a case for a test. It stays a gap of the bench, as
   above.
+
+After the pairing repair
+------------------------
+
+The repair of ingest and the descriptor queue (``runs/ingest_pairing.rst``)
+changed the RTL, so the check drew again. The base's whole run on the
+bench of ``38aee2a`` caught 26 of 30 and 16 of 20. The survivors:
+
+- ``sram_32x46.sv`` and ``clock_gate.sv``: an SRAM gate enable held on in
+  reset or always, which changes only the power, as before.
+- ``predecoder.sv``: the ``next_found`` compare, argued equivalent above.
+- ``decoder.sv``: ``update_stage[3]`` stuck at 1 in ``r == 4'd0`` of the
+  partial-sum cascade, forced only in the compare that feeds bit 31 of path
+  slot 7. It drops a decision of 1 by the worst of eight paths at leaf
+  32m+31, and reaches a port only if a descendant of that path is later
+  reported. No stored case does that. A case built for it, like
+  ``slot_penalty``'s, is still to be made.
+- ``desc_queue.sv``: ``i == free_index`` inverted, and stuck at 0, in
+  rows 11 and 8 of the age matrix. Since the repair a descriptor whose
+  block is complete no longer waits, so under the host rule two waiting
+  descriptors never share a tag and the age order is not seen. The
+  ``age_order`` test breaks the rule on purpose for one accept and
+  checks the oldest-first rule at entries 0 and 1. It fails on copies with
+  the change in every row, but the check's two mutants sit in other rows
+  and survive.
+- ``pre_crc_fetch.sv``: ``active`` held at 1 where the in-flight count is
+  cleared. ``stop_then_decode`` fails on a copy with the whole idle branch
+  skipped, but not on this narrower change.
+- ``ingest.sv``: the beat buffer's ``missing_last`` never true. Discards
+  are now decided on the port side, so this only delays the release of a
+  slot, until ingest's beat count wraps on an N = 512 block.
+  ``missing_last_long`` catches it.
+
+``.ci/run`` on a clean clone of a commit with the files of ``7b593b1`` gave
+26 of 30 and 17 of 20: the last survivor above is caught, the others stay.
+
+The patches in ``runs/mutants/`` were written for the RTL of ``422ac5e``.
+``pair_load_on_miss.patch`` no longer applies, since the repair removed
+ingest's LOOKUP state and its mutant is gone from the draw; the other four
+still apply. ``make mutant-equiv`` runs them at ``422ac5e``.

@@ -207,3 +207,21 @@ and placement parasitics. The record column names the run's record.
      - 0 judged
      - 15,830
      - ``release_1_1.rst``
+   * - repaired ingest and descriptor queue, first layout (RTL of 93c2268, flow of 38aee2a); own clock check failed at 314.6 ps
+     - GDS, own checks
+     - +42.2 (flow)
+     - 0
+     - +18.3 (flow, FF)
+     - 0
+     - 0 (router)
+     - 
+     - ``ingest_pairing.rst``
+   * - second layout, BUFx6f clock leaves (01ef8b1), whole runs with ``--record``
+     - sign-off of both revisions
+     - +48.0 (sign-off)
+     - 0
+     - +17.6 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 16,494
+     - ``ingest_pairing.rst``
