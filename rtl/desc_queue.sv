@@ -38,6 +38,7 @@ module desc_queue
   logic [31:0] dead;                    // expired, result not yet sent
   logic [31:0] held;                    // block complete, take to come
   logic [31:0] waiting;
+  logic [31:0] fresh;                   // accepted at the last edge, not yet waiting for a first beat
   logic [7:0]  tag [32];
   logic [1:0]  code [32];
   logic        older [32][32];          // [i][j] for i < j: entry i arrived first
@@ -56,7 +57,7 @@ module desc_queue
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      match[i] = waiting[i] & (tag[i] == lookup_tag);
+      match[i] = waiting[i] & ~fresh[i] & (tag[i] == lookup_tag);
   end
 
   always_comb begin
@@ -212,8 +213,10 @@ module desc_queue
       dead       <= '0;
       held       <= '0;
       desc_ready <= 1'b0;
+      fresh      <= '0;
     end else begin
-      used <= used_next;
+      used  <= used_next;
+      fresh <= accept ? free_first : '0;
       for (int i = 0; i < 32; i++) begin
         if (freed[i])
           dead[i] <= 1'b0;

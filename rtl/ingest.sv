@@ -346,7 +346,8 @@ module ingest
   end
 
   // A first beat without a descriptor, or whose descriptor expired before a
-  // slot was free, is dropped with the rest of its block.
+  // slot was free, is dropped with the rest of its block, and so is a block
+  // whose descriptor expires before its first beat is written.
   always_comb begin
     consume     = 1'b0;
     bad         = 1'b0;
@@ -360,9 +361,11 @@ module ingest
           pending_pop = 1'b1;
         end else
           pending_pop = start;
+      // a lost pairing drops the head unless it is the next block's first beat
       RECEIVE: begin
         bad     = receive & (restart | early_last | missing_last);
-        consume = receive & ((~restart & (early_last | missing_last)) | (cb_wr_req & cb_wr_gnt));
+        consume = (receive & ((~restart & (early_last | missing_last)) | (cb_wr_req & cb_wr_gnt))) |
+                  (abandon & head_valid & ~restart);
       end
       default: ;
     endcase
