@@ -69,12 +69,12 @@
     "plusargs": [
       "+test=basic",
       "+test=r1_rate_matching+decode_times",
-      "+test=r2_crc_table",
+      "+test=r2_crc_table+expiry_during_write",
       "+test=noise+wide_metric+frozen_chunk+slot_penalty",
       "+test=deadline",
-      "+test=backpressure+expiry_backpressure+expiry_while_results_wait",
+      "+test=backpressure+expiry_backpressure+expiry_while_results_wait+expiry_at_first_beat",
       "+test=r5_core_reset+r6_reset_ack+complete_block_not_expired+stop_then_decode",
-      "+test=r6_reg_crossing+tag_reuse_deep+pair_at_first_beat+orphan_before_descriptor",
+      "+test=r6_reg_crossing+tag_reuse_deep+pair_at_first_beat+orphan_before_descriptor+descriptor_at_first_beat",
       "+test=r8_reset_ports+bypass_reset+sixteen_slots+missing_last_long",
       "+test=discard+orphan_blocks+discard_alone+age_order",
       "+test=workload",

@@ -227,6 +227,7 @@ module rathlin_pdec_tb;
   longint     result_cycles [$];
   int         result_cases [$];    // case behind each result, -1 when none matched
   longint     result_at [$];
+  longint     first_beat_live = -1;  // core_live_cycles at the edge that took the last first beat
 
   function automatic int oldest_waiting(logic [7:0] tag);
     foreach (open_serials[i]) begin
@@ -578,6 +579,8 @@ module rathlin_pdec_tb;
     if (llr_valid && llr_ready === 1'b1) begin
       beat_taken = 1'b1;
       beats_taken++;
+      if (llr_first)
+        first_beat_live = core_live_cycles;
       model_beat(llr_first, llr_last, llr_tag);
       check_first_beat(beat_queue.pop_front());
       llr_gap = draw_gap(llr_gap_percent, llr_gap_max);
@@ -3367,6 +3370,213 @@ module rathlin_pdec_tb;
   endtask
 
 
+  // EXPIRY AS A BLOCK IS TAKEN UP
+  // X's first beat is taken one cycle later in each trial, across the cycle in which the
+  // expiry scan finds X's deadline passed. Each trial ends in one of three ways: X's block is
+  // complete first and X gets its own outcome; the scan finds X expired while the block
+  // arrives, so X is EXPIRED and the rest of the block is dropped with STATUS bit 0 clear; or
+  // X is expired at its first beat, so the block is discarded with STATUS bit 0 set. In every
+  // trial the port must take all of X's beats and then Y's block, within PORT_LIMIT cycles.
+  // A coarse pass in steps of COARSE_STEP finds the first discard, and a fine pass then takes
+  // every cycle from FINE_BEFORE cycles ahead of it to FINE_AFTER after it. With a lead, the
+  // lead's N = 512 block goes LEAD_GAP cycles ahead of X's first beat, so that the pre-decoder
+  // reads the lead's LLRs while ingest waits to write X's first beat.
+  localparam int PORT_LIMIT   = 400;
+  localparam int COARSE_FROM  = -64;    // cycles from the bench's crossing of X's deadline
+  localparam int COARSE_TO    = 96;
+  localparam int COARSE_STEP  = 8;
+  localparam int FINE_BEFORE  = 24;
+  localparam int FINE_AFTER   = 4;
+  localparam int EXPIRY_AHEAD = 8;      // units from X's accept to its deadline
+  localparam int OUT_AFTER    = 0;      // trial outcomes
+  localparam int OUT_DURING   = 1;
+  localparam int OUT_BEFORE   = 2;
+  localparam int OUT_STOPPED  = 3;      // the port stopped
+
+  task automatic expiry_trial(int x_case, int y_case, int lead, int lead_gap, int offset, string what,
+                              output int outcome);
+    int          x;
+    int          y;
+    int          s;
+    int          waited;
+    logic [7:0]  x_tag;
+    logic [15:0] left;
+    longint      crossing;
+    longint      target;
+    logic [31:0] status;
+
+    outcome = OUT_STOPPED;
+    s       = -1;
+    if (lead >= 0)
+      s = queue_descriptor(lead, free_tag(), ALLOW_CASE, FAR_UNITS);
+    y     = queue_descriptor(y_case, free_tag(), ALLOW_CASE, FAR_UNITS);
+    x_tag = free_tag();
+    x     = queue_descriptor(x_case, x_tag, ALLOW_CASE | ALLOW_DROPPED | ALLOW_EXPIRED, EXPIRY_AHEAD);
+    wait_accepted(x);
+
+    // the bench's time passes X's deadline at the start of unit deadline + 1
+    left   = records[x].deadline - now_units();
+    crossing  = (core_live_cycles / 16 + longint'(left) + 1) * 16;
+    target = crossing + offset;
+    if (lead >= 0) begin
+      while (core_live_cycles < target - lead_gap - 34 - 2)
+        @(posedge clk_core);
+      queue_block(lead, records[s].tag, s);
+    end
+    while (core_live_cycles < target - 2)
+      @(posedge clk_core);
+    queue_block(x_case, x_tag, x);
+    queue_block(y_case, records[y].tag, y);
+
+    waited = 0;
+    while (!drained() && waited < PORT_LIMIT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!drained()) begin
+      fail($sformatf("%s, offset %0d from the deadline: the port stopped with %0d beats of X and Y untaken",
+                     what, offset, beat_queue.size()));
+      return;
+    end
+    wait_results(20000);
+
+    reg_read(REG_STATUS, status);
+    if (!done_cycle.exists(x))
+      fail($sformatf("%s, offset %0d: X has no result", what, offset));
+    else if (done_status[x] != ST_EXPIRED) begin
+      outcome = OUT_AFTER;
+      if (status[1:0] != 2'b00)
+        fail($sformatf("%s, offset %0d: STATUS bits 1:0 read %b after X's block was taken whole", what, offset, status[1:0]));
+    end else begin
+      outcome = status[0] ? OUT_BEFORE : OUT_DURING;
+      if (status[1] !== 1'b1)
+        fail($sformatf("%s, offset %0d: STATUS bit 1 clear after X's EXPIRED", what, offset));
+    end
+    if (verbose)
+      info($sformatf("%s, offset %0d: first beat %0d cycles after the crossing, outcome %0d", what, offset,
+                     first_beat_live - crossing, outcome));
+    reg_write(REG_STATUS, 32'd7);
+  endtask
+
+  task automatic expiry_sweep(int x_case, int y_case, int lead, int lead_gap, string what);
+    int outcome;
+    int found;
+    int seen [4];
+
+    found = COARSE_TO + 1;
+    for (int offset = COARSE_FROM; offset <= COARSE_TO; offset += COARSE_STEP) begin
+      expiry_trial(x_case, y_case, lead, lead_gap, offset, what, outcome);
+      if (outcome == OUT_STOPPED)
+        return;
+      if (offset == COARSE_FROM && outcome != OUT_AFTER)
+        fail($sformatf("%s: X did not get its own outcome with its first beat %0d cycles ahead of the deadline",
+                       what, -COARSE_FROM));
+      if (outcome == OUT_BEFORE) begin
+        found = offset;
+        break;
+      end
+    end
+    if (found > COARSE_TO) begin
+      fail($sformatf("%s: no block was discarded with its first beat up to %0d cycles after the deadline", what, COARSE_TO));
+      return;
+    end
+
+    foreach (seen[i])
+      seen[i] = 0;
+    for (int offset = found - FINE_BEFORE; offset <= found + FINE_AFTER; offset++) begin
+      expiry_trial(x_case, y_case, lead, lead_gap, offset, what, outcome);
+      seen[outcome]++;
+      if (outcome == OUT_STOPPED)
+        return;
+    end
+    info($sformatf("%s: first discard in steps of %0d at %0d cycles; cycle by cycle from %0d to %0d: %0d own outcome, %0d EXPIRED while arriving, %0d discarded",
+                   what, COARSE_STEP, found, found - FINE_BEFORE, found + FINE_AFTER,
+                   seen[OUT_AFTER], seen[OUT_DURING], seen[OUT_BEFORE]));
+    if (seen[OUT_DURING] == 0 || seen[OUT_BEFORE] == 0)
+      fail($sformatf("%s: the cycle-by-cycle pass did not reach both an expiry while arriving and a discard", what));
+  endtask
+
+  localparam int LEAD_GAP = 8;          // cycles from the lead's last beat to X's first
+
+  task automatic expiry_cases(output int lead, output int short_case, output int long_case);
+    int leads [$];
+    load_group("basic");
+    load_group("noise");
+    collect_leads(leads);
+    lead       = leads.size() > 0 ? leads[0] : -1;
+    short_case = find_case(128, ST_STOPPED);
+    long_case  = find_case(512, ST_STOPPED);
+    if (long_case < 0)
+      long_case = find_case(512);
+    if (lead < 0 || short_case < 0 || long_case < 0) begin
+      fail("no N = 512 survivor, N = 128 STOPPED case or N = 512 case");
+      lead = -1;
+      return;
+    end
+    start_up();
+    load_tables({lead, short_case, long_case});
+    reg_write(REG_STATUS, 32'd7);
+  endtask
+
+  // the pre-decoder idle: the expiry meets the cycles in which ingest takes the block up
+  task automatic test_expiry_at_first_beat();
+    int lead;
+    int short_case;
+    int long_case;
+    expiry_cases(lead, short_case, long_case);
+    if (lead >= 0)
+      expiry_sweep(short_case, short_case, -1, 0, "idle pre-decoder");
+  endtask
+
+  // the pre-decoder reading the lead: the expiry meets the wait to write X's first beat
+  task automatic test_expiry_during_write();
+    int lead;
+    int short_case;
+    int long_case;
+    expiry_cases(lead, short_case, long_case);
+    if (lead >= 0)
+      expiry_sweep(long_case, short_case, lead, LEAD_GAP, "pre-decoder reading a lead");
+  endtask
+
+  // DESCRIPTOR AT THE FIRST BEAT
+  // A descriptor with tag a and the first beat of a block of random LLRs with tag a, for which
+  // no descriptor was sent, are taken at the same edge. The descriptor does not yet wait at
+  // that edge, so the block is discarded, and the descriptor pairs with its own block, which
+  // follows.
+  task automatic test_descriptor_at_first_beat();
+    int         own_case;
+    int         serial;
+    logic [7:0] tag;
+
+    load_group("basic");
+    own_case = find_case(128, ST_DECODED);
+    if (own_case < 0) begin
+      fail("no N = 128 DECODED case");
+      return;
+    end
+    start_up();
+    load_tables({own_case});
+    reg_write(REG_STATUS, 32'd7);
+
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(8);
+      tag    = free_tag();
+      serial = queue_descriptor(own_case, tag, ALLOW_CASE, FAR_UNITS);
+      queue_random_beats(tag, 0, 8);
+      queue_block(own_case, tag, serial);
+      wait_accepted(serial);
+      if (first_beat_live != core_live_cycles - (core_cycle - records[serial].accept_cycle))
+        fail($sformatf("round %0d: the first beat and the descriptor were not taken at the same edge", round));
+      wait_results(20000);
+      if (!done_cycle.exists(serial) || done_status[serial] != ST_DECODED)
+        fail($sformatf("round %0d: the descriptor taken at the first beat came back %s", round,
+                       done_cycle.exists(serial) ? status_name(done_status[serial]) : "without a matching result"));
+      expect_status(3'b001, $sformatf("STATUS after round %0d", round));
+      reg_write(REG_STATUS, 32'd1);
+    end
+  endtask
+
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -3494,6 +3704,9 @@ module rathlin_pdec_tb;
         "missing_last_long": test_missing_last_long();
         "age_order":        test_age_order();
         "stop_then_decode": test_stop_then_decode();
+        "expiry_at_first_beat": test_expiry_at_first_beat();
+        "expiry_during_write": test_expiry_during_write();
+        "descriptor_at_first_beat": test_descriptor_at_first_beat();
         default:            fail($sformatf("unknown test %s", test_name));
       endcase
 
