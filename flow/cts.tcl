@@ -151,21 +151,27 @@ estimate_parasitics -placement
 # A gate is slower than the leaf buffer it stands in for, so a macro fed from
 # the leaf buffer's parent can be clocked after every register. Such a gate
 # moves up to the net that feeds the parent's buffer, where that brings its
-# macro closer to the registers' mean arrival.
+# macro closer to the latest register. The placement estimate prices a long
+# feed wire high: a macro 37 um from its nearest leaf, moved up because its
+# estimate was closer to the registers' mean there, came out 7 ps ahead of
+# the earliest register once routed, which set the skew.
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 set register_sum 0.0
 set register_count 0
+set register_latest 0.0
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set register_sum [expr {$register_sum + $arrival}]
+    set register_latest [expr {max($register_latest, $arrival)}]
     incr register_count
   }
 }
 set register_mean [expr {$register_sum / $register_count}]
-puts [format "cts: registers of clk_core at %.1f ps on average" $register_mean]
+puts [format "cts: registers of clk_core at %.1f ps on average, %.1f ps at the latest" $register_mean $register_latest]
 
 foreach item $hung_gates {
   lassign $item macro gate parent
@@ -181,7 +187,7 @@ foreach item $hung_gates {
   [$gate findITerm CLK] connect $upper
   estimate_parasitics -placement
   set at_upper [clock_arrival $macro_pin]
-  if {abs($at_upper - $register_mean) < abs($at_parent - $register_mean)} {
+  if {abs($at_upper - $register_latest) < abs($at_parent - $register_latest)} {
     puts [format "cts: %s at %.1f ps, fed from %s (%.1f ps from %s)" [$macro getName] $at_upper \
       [$upper getName] $at_parent [$parent getName]]
   } else {
