@@ -212,7 +212,11 @@ stood. Where it failed, the design was changed at the cause and the run kept.
        dropped within a cycle of their beats, and afterwards ingest takes
        as many good blocks as after power-up. The bench also asserts the
        host rule on its own stimulus. The run failed on RTL copies that
-       take a slot at every lookup or lose one
+       take a slot at every lookup or lose one. Tests
+       ``expiry_at_first_beat`` and ``expiry_during_write`` move a first
+       beat cycle by cycle across its descriptor's expiry, with the
+       pre-decoder idle and reading, and require the port to take the rest
+       of the block and the next one
    * - S2
      - saturating 10-bit (pre-decoder) and 12-bit (full decoder) metrics
        tie on a decodable low-rate candidate with many wrong signs, so the

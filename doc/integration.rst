@@ -6,14 +6,14 @@ Rathlin-PDEC is delivered as one hard block, ``rathlin_pdec``, 211.68 x
 are for the chip team that places it next to the de-rate-matcher (west), the
 descriptor source and the register bus (north) and the DCI parser (east).
 
-Figures name their source, and are those of release 1.1 (``a446009``,
-the clock-gated design). "Release run" is the whole sign-off run with the
-release bars of the base or of B1, in ``make signoff`` on a clean checkout
-of ``a446009`` (``runs/release_1_1.rst``). "Read-back" is what the
-hand-off's read-back (``scripts/read_views.py``) printed in ``make
-handoff`` on the views of that layout, in the same checkout. Release 1.0
-(``50c393b``) has the same outline, pins, grid and port budgets; its
-figures are in ``runs/release_1_0.rst``.
+Figures name their source, and are those of the present design, the
+layout of ``636ff46``. "Whole run" is the whole sign-off run with
+``--record`` of the base or of B1 on that layout, and "read-back" is what
+the hand-off's read-back (``scripts/read_views.py``) printed in ``make
+handoff`` on its views, both in the working copy
+(``runs/ingest_expiry.rst``). Releases 1.0 (``50c393b``) and 1.1
+(``a446009``) have the same outline, pins, grid and port budgets; their
+figures are in ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``.
 
 Pins
 ----
@@ -87,24 +87,23 @@ include it.
      - FF (ps)
    * - ``clk_core``
      - 1.25 ns
-     - 15,134
-     - 277.4 (266.6 to 290.8)
-     - 216.2 (206.7 to 226.2)
-     - 183.3 (174.0 to 193.7)
+     - 16,234
+     - 264.9 (255.8 to 277.9)
+     - 207.1 (198.3 to 218.8)
+     - 176.6 (167.4 to 188.3)
    * - ``clk_reg``
      - 5 ns
      - 88
-     - 88.1 (87.3 to 89.5)
-     - 65.2 (64.3 to 66.5)
-     - 52.4 (51.4 to 54.2)
+     - 79.2 (78.5 to 79.8)
+     - 61.7 (61.2 to 62.2)
+     - 52.0 (51.5 to 52.6)
 
-B1's read-back gives the same means, and ranges within 0.2 ps of these.
+B1's read-back gives means and ranges within 0.1 ps of these.
 The SRAM clock pins hang on the ``clk_core`` tree, each behind its own
 clock gate, but are not counted in the mean. The plan's skew target of
-40 ps is met with 36.5 ps, and the insertion limit of 300 ps with 260.4 to
-297.0 ps at SS (``make own-checks`` in the release run, which counts the
-SRAM pins and takes off derates). The latest pins are 3 ps inside that
-limit.
+40 ps is met with 36.5 ps, and the insertion limit of 300 ps with 248.4 to
+284.9 ps at SS (``make own-checks`` on this layout, which counts the SRAM
+pins and takes off derates).
 
 Port budgets
 ------------
@@ -134,62 +133,62 @@ input and 4 fF on every output.
      - in
      - 810
      - 400
-     - 361
-     - +39.3
-     - +26.4
+     - 384
+     - +16.2
+     - +41.2
    * - ``llr_ready``
      - out
      - 810
      - 400
-     - 261
-     - +139.3
-     - +60.1
+     - 271
+     - +128.6
+     - +68.1
    * - ``desc_*``
      - in
      - 560
      - 650
-     - 500
-     - +150.2
-     - +29.5
+     - 513
+     - +136.9
+     - +35.7
    * - ``desc_ready``
      - out
      - 560
      - 650
-     - 417
-     - +232.9
-     - +166.9
+     - 366
+     - +283.6
+     - +117.8
    * - ``reg_*``
      - in
      - 2,500
      - 2,350
-     - 510
-     - +1,840.0
-     - +23.0
+     - 513
+     - +1,837.5
+     - +21.1
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 2,500
      - 2,350
-     - 382
-     - +1,968.5
-     - +81.3
+     - 375
+     - +1,975.4
+     - +83.9
    * - ``res_ready``
      - in
      - 500
      - 710
-     - 503
-     - +206.7
-     - +40.1
+     - 524
+     - +186.5
+     - +33.1
    * - ``res_valid``, ``res_data``
      - out
      - 500
      - 710
-     - 401
-     - +309.2
-     - +55.5
+     - 443
+     - +267.4
+     - +58.1
 
 Slack and use are the routed block's (read-back, flat timing at one corner a
 session; use is the budget less the setup slack), and B1's differ from them
-by 1.3 ps at most. The minimum budget is
+by 1.0 ps at most. The minimum budget is
 0 ps on every port. The de-rate-matcher needs its 810 ps because it sums
 repetitions after its own SRAM read, and the DCI parser sits next to the
 east edge.
@@ -264,9 +263,9 @@ them, M8 straps of 1.6 um at 5.4 um join the M6 stripes of the core grid.
 The chip must join every M9 strap.
 
 The block takes 3% of the supply as static drop on each rail, its own limit.
-The release run measured 0.456% (3.19 mV) on VDD and 0.452% (3.16 mV) on
-VSS at the workload's 32.7 mW at the typical corner, fed at every M9 strap
-at once (release 1.0: 1.28% and 1.44% at 56.5 mW).
+The base's whole run measured 0.463% (3.24 mV) on VDD and 0.476% (3.33 mV)
+on VSS at the workload's 32.8 mW at the typical corner, fed at every M9
+strap at once (release 1.0: 1.28% and 1.44% at 56.5 mW).
 Drops add across levels, so the chip's grid must hold its own drop down to
 the straps within the chip's total less the block's 3%. At the 5% that
 sign-off allows a whole design by default, that leaves 2%.
@@ -306,10 +305,11 @@ and each sign-off run's report, verdict and date. It takes a sign-off report
 only from a whole run whose recorded DEF and GDS hashes equal those of the
 delivered files. If anything is missing, the folder stays
 ``build/handoff.incomplete`` and its manifest says what is missing.
-On a clean checkout of release 1.1, after the release runs, ``make
-handoff`` completed in 15 minutes with both read-backs passing and both
-verdicts SIGNOFF PASS in the manifest, which lists 35 files
-(``runs/release_1_1.rst``). Release 1.0's hand-off is recorded in
+On the present layout, after both whole runs, ``make handoff`` completed in
+9 minutes with both read-backs passing and both verdicts SIGNOFF PASS in
+the manifest, which lists 35 files (``runs/ingest_expiry.rst``). Release
+1.1's hand-off, from a clean checkout, is recorded in
+``runs/release_1_1.rst``. Release 1.0's hand-off is recorded in
 ``runs/release_1_0.rst``.
 
 The read-back (``scripts/read_views.py``) compares the LEF with the routed
@@ -323,10 +323,10 @@ The timing models leave out the block's assumed port driver, so the chip's
 own drivers count once. Their clock-to-output arcs carry no derate, so the
 chip must set its cell and net derates (5% late and early here) on the
 block's instance as on its own cells. With them, the read-back finds every
-budgeted arc of the models within 10.8 ps of the routed block in both
-revisions (at the hold of ``llr_data[93]`` at TT), against a tolerance of
+budgeted arc of the models within 14.8 ps of the routed block in both
+revisions (at the hold of ``llr_data[120]`` at TT), against a tolerance of
 25 ps (2% of the core period), and the worst port of each group within
-5.2 ps.
+5.0 ps.
 The timer leaves path exceptions with ``-through`` or ``-to`` out of a model,
 so a model can be tighter than the block.
 
@@ -356,10 +356,10 @@ DEF (``mask_changes.txt`` in the hand-off). ``make b1`` compares the B1 GDS
 with the base's by XOR on every layer through V0: 18 layers, no difference
 (``build/rathlin_pdec_b1/logs/check_xor.log``, copied into the hand-off).
 
-The spare map (``spare_map.txt``) lists each of the 323 spare modules' 11
+The spare map (``spare_map.txt``) lists each of the 334 spare modules' 11
 cells (the ten spares and the module's tie cell) with its place and, once
-taken, the net it drives. B1 took 37 of the 3,553 cells, in 13 modules
-(``make b1`` in the release run of ``a446009``). A later metal change looks up the free cells
+taken, the net it drives. B1 took 37 of the 3,674 cells, in 13 modules
+(``make b1`` on the layout of ``636ff46``). A later metal change looks up the free cells
 nearest the logic it joins, and the next map shows what is left.
 
 Estimates and what was not checked

@@ -303,10 +303,9 @@ Size and power
 --------------
 
 The requirements estimate about 50,000 standard cells. Synthesis of the
-present RTL (``make synth``, ``DEC_PES`` = 8, registers kept) gives 94,449
-cells, before scan, spares, clock tree and hold buffers. Release 1.1's RTL
-gave 91,544 and release 1.0's 95,512. Most of the growth since release 1.1
-is ingest's ready queue, which now has an entry for each of the 16 slots:
+present RTL (``make synth``, ``DEC_PES`` = 8, registers kept) gives 93,481
+cells, before scan, spares, clock tree and hold buffers (release 1.1's RTL:
+91,544; release 1.0's: 95,512):
 
 .. list-table::
    :header-rows: 1
@@ -316,44 +315,44 @@ is ingest's ready queue, which now has an entry for each of the 16 slots:
      - Cells
      - Area (um2)
    * - full decoder and traceback
-     - 56,637
-     - 15,879
+     - 55,913
+     - 15,825
    * - pre-decoder
-     - 21,736
-     - 6,090
+     - 21,428
+     - 6,074
    * - scheduler
-     - 3,744
-     - 661
+     - 3,712
+     - 660
    * - ingest
-     - 3,280
-     - 609
+     - 3,240
+     - 608
    * - descriptor queue
-     - 2,960
-     - 569
+     - 3,042
+     - 588
    * - top-level glue
-     - 1,910
-     - 107
+     - 1,949
+     - 109
    * - registers
-     - 1,250
+     - 1,258
      - 223
    * - output unit
-     - 1,160
+     - 1,173
      - 179
    * - candidate buffer
-     - 1,146
+     - 1,133
      - 2,973
    * - tables
-     - 374
+     - 377
      - 1,884
    * - register port
-     - 198
+     - 201
      - 37
    * - reset synchronizers
-     - 54
+     - 55
      - 8
    * - total
-     - 94,449
-     - 29,218
+     - 93,481
+     - 29,167
 
 The two decoders hold 83% of the cells. The full decoder keeps eight paths
 of 16-bit metrics, ranks 16 children to 8 survivors at every information
@@ -377,9 +376,9 @@ did not come from a failing check: the SRAM and register bank gates
 described under clocks, resets and modes. The layout of release 1.1 draws
 32.67 mW against the goal of 46.0 in the base's release run on ``a446009``
 (``runs/release_1_1.rst``; the trials are in ``runs/power_gates.rst``). The
-repaired ingest and descriptor queue, with their larger clock tree, draw
-32.90 mW in the base's whole run on the layout of ``01ef8b1``
-(``runs/ingest_pairing.rst``):
+present design draws 32.83 mW in the base's whole run on the layout of
+``636ff46`` (``runs/ingest_expiry.rst``), split by
+``scripts/power_groups.py``:
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +387,7 @@ repaired ingest and descriptor queue, with their larger clock tree, draw
    * - Share (mW)
      - Release 1.0
      - Release 1.1
-     - ``01ef8b1``
+     - ``636ff46``
    * - fixed macro figures of the limits
      - 14.80
      - 14.80
@@ -396,23 +395,23 @@ repaired ingest and descriptor queue, with their larger clock tree, draw
    * - SRAM clock pins, other pins and leakage
      - 23.84
      - 4.25
-     - 4.18
+     - 4.21
    * - flops
      - 9.43
      - 6.62
-     - 6.76
+     - 6.80
    * - clock tree buffers and clock gates
      - 5.51
      - 4.03
-     - 4.28
+     - 4.14
    * - combinational cells
      - 2.88
      - 2.97
-     - 2.89
+     - 2.88
    * - total
      - 56.47
      - 32.67
-     - 32.90
+     - 32.83
 
 Memories
 --------

@@ -459,3 +459,27 @@ The patches in ``runs/mutants/`` were written for the RTL of ``422ac5e``.
 ``pair_load_on_miss.patch`` no longer applies, since the repair removed
 ingest's LOOKUP state and its mutant is gone from the draw; the other four
 still apply. ``make mutant-equiv`` runs them at ``422ac5e``.
+
+After the expiry repair
+-----------------------
+
+The expiry repair (``runs/ingest_expiry.rst``) changed ingest and the
+descriptor queue, so the check drew again. ``make function-checks`` on
+``e55b3ec`` and the base's whole run on the layout of ``636ff46`` both
+caught 26 of 30 and 18 of 20. The check proved four mutants equivalent,
+which its counts leave out: 12 and 15 of the whole draw, 103 and 105 of the
+control draw. 103 is the CRC reader's in-flight count (``pre_crc_fetch.sv``,
+``active`` held at 1 where the count is cleared), which survived the draw
+after the pairing repair and is now proved to change nothing. The
+survivors:
+
+- 22 and 23, an SRAM gate enable held on in reset or always, which changes
+  only the power, as before.
+- 93, the ``next_found`` compare, argued equivalent above.
+- 33, ``update_stage[3]`` of the full decoder's partial-sum cascade, as
+  above; no stored case reaches it.
+- 6 and 98, ``i == free_index`` inverted and stuck at 0 in the descriptor
+  queue's age matrix, as above.
+
+The three new tests were written against the two defects, not against
+survivors.

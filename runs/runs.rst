@@ -225,3 +225,21 @@ and placement parasitics. The record column names the run's record.
      - 0 judged
      - 16,494
      - ``ingest_pairing.rst``
+   * - expiry repair, first layout (RTL of c3d38a3, flow of 43c0aaa); own clock check failed at 45.2 ps of skew
+     - GDS, own checks
+     - +32.2 (flow)
+     - 0
+     - +17.4 (flow, FF)
+     - not kept
+     - 0 (router)
+     - 
+     - ``ingest_expiry.rst``
+   * - second layout, SRAM gates balanced against the latest register (636ff46), whole runs with ``--record``, ``make handoff``
+     - sign-off of both revisions, hand-off
+     - +16.9 (sign-off)
+     - 0
+     - +17.6 (sign-off, FF)
+     - 11 edges after global routing
+     - 0 judged
+     - 16,575
+     - ``ingest_expiry.rst``
